@@ -63,7 +63,7 @@ VIEWS_RUN = $(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/views.tcl VIEWS_DIR=$(a
 .PHONY: views
 views: eco $(IQC_VIEWS)/iqc.gds
 
-$(IQC_VIEWS)/iqc.gds: $(IQC_ECO_RESULTS)/6_final.gds flow/iqc/views.tcl constraints/iqc_func.sdc
+$(IQC_VIEWS)/iqc.gds: $(IQC_ECO_RESULTS)/6_final.gds flow/iqc/views.tcl flow/iqc/timing_model.tcl constraints/iqc_func.sdc
 	$(VIEWS_RUN) VIEW_STEP=block VIEW_CORNER=SS RUN_LOG_NAME_STEM=7_views_block
 	for corner in SS TT FF; do \
 		$(VIEWS_RUN) VIEW_STEP=model VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \

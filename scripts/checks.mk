@@ -28,6 +28,9 @@ LIBERTY_TIMING_CORNERS ?= slow typical fast
 IQC_LIBERTY_SS ?= $(CHECKS_IQC_VIEWS)/iqc_SS.lib
 IQC_LIBERTY_TT ?= $(CHECKS_IQC_VIEWS)/iqc_TT.lib
 IQC_LIBERTY_FF ?= $(CHECKS_IQC_VIEWS)/iqc_FF.lib
+IQC_LIBERTY_SS_EARLY ?= $(CHECKS_IQC_VIEWS)/iqc_SS_early.lib
+IQC_LIBERTY_TT_EARLY ?= $(CHECKS_IQC_VIEWS)/iqc_TT_early.lib
+IQC_LIBERTY_FF_EARLY ?= $(CHECKS_IQC_VIEWS)/iqc_FF_early.lib
 
 # Inputs of iqc_pair. Flat timing also needs the instances' crossing bounds,
 # which the views hide and the pair's own constraints therefore leave out.
@@ -76,6 +79,7 @@ check-clock-tree: $(CHECKS_SEQUENTIAL)
 check-liberty-timing: $(CHECKS_SEQUENTIAL)
 	$(CHECKS_ENV) LIBERTY_TIMING_ODB=$(LIBERTY_TIMING_ODB) LIBERTY_TIMING_SPEF=$(LIBERTY_TIMING_SPEF) \
 		LIBERTY_TIMING_VIEWS='slow $(IQC_LIBERTY_SS) typical $(IQC_LIBERTY_TT) fast $(IQC_LIBERTY_FF)' \
+		LIBERTY_TIMING_EARLY_VIEWS='slow $(IQC_LIBERTY_SS_EARLY) typical $(IQC_LIBERTY_TT_EARLY) fast $(IQC_LIBERTY_FF_EARLY)' \
 		LIBERTY_TIMING_CORNERS='$(LIBERTY_TIMING_CORNERS)' \
 		LIBERTY_TIMING_WORK=$(CHECKS_WORK)/liberty_timing $(OPENROAD_BATCH) scripts/liberty_timing.tcl
 
@@ -184,15 +188,19 @@ $(CHECKS_TEST)/iqc.v $(CHECKS_TEST)/iqc.spef $(CHECKS_TEST)/iqc.lef &: $(CHECKS_
 $(CHECKS_TEST)/iqc_pair.v: $(CHECKS_TEST)/iqc.v rtl/iqc_pair.sv
 	yosys -q -p "read_verilog -lib $(CHECKS_TEST)/iqc.v; read_verilog -sv rtl/iqc_pair.sv; hierarchy -top iqc_pair; write_verilog -noattr $@"
 
-$(CHECKS_TEST)/iqc_%.lib: $(CHECKS_TEST_CTS_ODB) tests/cases/checks/liberty_views.sdc $(CHECKS_SEQUENTIAL)
+$(CHECKS_TEST)/iqc_%.lib $(CHECKS_TEST)/iqc_%_early.lib: $(CHECKS_TEST_CTS_ODB) tests/cases/checks/liberty_views.sdc \
+		tests/cases/checks/liberty_views.tcl flow/iqc/timing_model.tcl $(CHECKS_SEQUENTIAL)
 	@mkdir -p $(@D)
-	$(CHECKS_ENV) VIEW_CORNER=$* VIEW_ODB=$< VIEW_SDC=tests/cases/checks/liberty_views.sdc VIEW_LIB=$@ \
+	$(CHECKS_ENV) VIEW_CORNER=$* VIEW_ODB=$< VIEW_SDC=tests/cases/checks/liberty_views.sdc VIEW_LIB=$(CHECKS_TEST)/iqc_$*.lib \
+		VIEW_EARLY_LIB=$(CHECKS_TEST)/iqc_$*_early.lib \
 		$(OPENROAD_BATCH) tests/cases/checks/liberty_views.tcl > $(CHECKS_TEST)/iqc_$*.log 2>&1
 
 CHECKS_TEST_INPUTS = SCAN_SHIFT_NETLIST=$(CHECKS_TEST)/iqc.v FOUR_STATE_NETLIST=$(CHECKS_TEST)/iqc.v \
 	VT_MIX_ODB=$(CHECKS_TEST_CTS_ODB) CLOCK_TREE_ODB=$(CHECKS_TEST_CTS_ODB) CLOCK_TREE_SPEF= \
 	LIBERTY_TIMING_ODB=$(CHECKS_TEST_CTS_ODB) LIBERTY_TIMING_SPEF= \
 	IQC_LIBERTY_SS=$(CHECKS_TEST)/iqc_SS.lib IQC_LIBERTY_TT=$(CHECKS_TEST)/iqc_TT.lib IQC_LIBERTY_FF=$(CHECKS_TEST)/iqc_FF.lib \
+	IQC_LIBERTY_SS_EARLY=$(CHECKS_TEST)/iqc_SS_early.lib IQC_LIBERTY_TT_EARLY=$(CHECKS_TEST)/iqc_TT_early.lib \
+	IQC_LIBERTY_FF_EARLY=$(CHECKS_TEST)/iqc_FF_early.lib \
 	FLAT_TIMING_BLOCK_NETLIST=$(CHECKS_TEST)/iqc.v FLAT_TIMING_BLOCK_SPEF=$(CHECKS_TEST)/iqc.spef \
 	FLAT_TIMING_PAIR_NETLIST=$(CHECKS_TEST)/iqc_pair.v FLAT_TIMING_PAIR_SPEF= \
 	FLAT_TIMING_MODES='func {constraints/iqc_pair_func.sdc tests/cases/checks/flat_timing_crossings.sdc} \

@@ -134,8 +134,11 @@ if {[info exists ::env(LIBERTY_TIMING_CORNER)]} {
       estimate_parasitics -placement
     }
   } else {
+    # The late view times the latest paths and the early view the earliest
     set view [dict get [setting LIBERTY_TIMING_VIEWS] $corner]
-    if {[catch { read_liberty $view } message]} { finish $prefix FAIL "cannot read $view: $message" }
+    set early [dict get [setting LIBERTY_TIMING_EARLY_VIEWS] $corner]
+    if {[catch { read_liberty -max $view } message]} { finish $prefix FAIL "cannot read $view: $message" }
+    if {[catch { read_liberty -min $early } message]} { finish $prefix FAIL "cannot read $early: $message" }
     read_verilog $::env(LIBERTY_TIMING_WRAPPER)
     link_design liberty_timing_top
   }
@@ -150,11 +153,14 @@ file mkdir $work
 set odb [setting LIBERTY_TIMING_ODB]
 if {![file exists $odb]} { finish "" FAIL "missing database $odb" }
 set views [setting LIBERTY_TIMING_VIEWS]
+set early_views [setting LIBERTY_TIMING_EARLY_VIEWS]
 if {![dict size $corners]} { finish "" FAIL "no corner among $::env(LIBERTY_TIMING_CORNERS)" }
 foreach {corner tag} $corners {
   if {![dict exists $views $corner]} { finish "" FAIL "no view named for the $corner corner" }
   if {![file exists [dict get $views $corner]]} { finish "" FAIL "missing view [dict get $views $corner]" }
-  puts "liberty_timing: $corner view [dict get $views $corner]"
+  if {![dict exists $early_views $corner]} { finish "" FAIL "no early view named for the $corner corner" }
+  if {![file exists [dict get $early_views $corner]]} { finish "" FAIL "missing early view [dict get $early_views $corner]" }
+  puts "liberty_timing: $corner view [dict get $views $corner], early view [dict get $early_views $corner]"
 }
 puts "liberty_timing: flat block $odb"
 

@@ -69,7 +69,7 @@ if {$::env(VIEW_STEP) eq "block"} {
 
 # Timing model of this corner. The model counts a port's driving cell into
 # every arc, the clock port's too, so the functional SDC is read with
-# set_driving_cell left out. The derates are taken off because the top applies
+# set_driving_cell left out, and its output loads are set to zero below. The derates are taken off because the top applies
 # its own, and the scan controls are freed so that the model keeps the shift arcs.
 if {![file exists $spef]} { error "Views: no parasitics at $spef, write the block views first" }
 read_spef $spef
@@ -84,5 +84,11 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name iqc_$corner -cell_name iqc $views/iqc_$corner.lib
-puts "Views: iqc_$corner.lib"
+# The timing model as OpenSTA writes it, then the late and early models matched
+# to the design at the specification's output load of 5 fF
+set model $views/iqc_${corner}_model.lib
+write_timing_model -library_name iqc_$corner -cell_name iqc $model
+source [file join [file dirname [info script]] timing_model.tcl]
+write_timing_models $model $views/iqc_$corner.lib iqc_$corner $views/iqc_${corner}_early.lib iqc_${corner}_early 5.0
+file delete $model
+puts "Views: iqc_$corner.lib, iqc_${corner}_early.lib"

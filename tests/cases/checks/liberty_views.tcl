@@ -18,4 +18,8 @@ estimate_parasitics -placement
 
 # Write the view under the constraints for views
 read_sdc $::env(VIEW_SDC)
-write_timing_model -library_name iqc_$corner -cell_name iqc $::env(VIEW_LIB)
+set model $::env(VIEW_LIB).model
+write_timing_model -library_name iqc_$corner -cell_name iqc $model
+source flow/iqc/timing_model.tcl
+write_timing_models $model $::env(VIEW_LIB) iqc_$corner $::env(VIEW_EARLY_LIB) iqc_${corner}_early 5.0
+file delete $model
