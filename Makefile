@@ -18,6 +18,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+# Stamps of the scripts that make's own stages read
+STAMP_DIR = $(abspath $(IQC_WORK))/stamps
+include flow/stamps.mk
+
 # Flow of iqc through placement
 .PHONY: synth floorplan place
 synth:
@@ -52,7 +56,7 @@ IQC_ECO_RESULTS = $(IQC_WORK)/results/asap7/iqc/eco
 .PHONY: eco
 eco: finish $(IQC_ECO_RESULTS)/6_final.gds
 
-$(IQC_ECO_RESULTS)/6_final.gds: $(IQC_RESULTS)/6_final.odb flow/iqc/eco.tcl
+$(IQC_ECO_RESULTS)/6_final.gds: $(IQC_RESULTS)/6_final.odb $(call stamp,flow/iqc/eco.tcl)
 	$(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/eco.tcl ECO_SOURCE=$(abspath $(IQC_RESULTS)) RUN_LOG_NAME_STEM=6_eco
 	$(IQC_ECO) do-6_report do-gds
 
@@ -63,7 +67,7 @@ VIEWS_RUN = $(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/views.tcl VIEWS_DIR=$(a
 .PHONY: views
 views: eco $(IQC_VIEWS)/iqc.gds
 
-$(IQC_VIEWS)/iqc.gds: $(IQC_ECO_RESULTS)/6_final.gds flow/iqc/views.tcl flow/iqc/timing_model.tcl constraints/iqc_func.sdc
+$(IQC_VIEWS)/iqc.gds: $(IQC_ECO_RESULTS)/6_final.gds $(call stamp,flow/iqc/views.tcl flow/iqc/timing_model.tcl constraints/iqc_func.sdc)
 	$(VIEWS_RUN) VIEW_STEP=block VIEW_CORNER=SS RUN_LOG_NAME_STEM=7_views_block
 	for corner in SS TT FF; do \
 		$(VIEWS_RUN) VIEW_STEP=model VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \

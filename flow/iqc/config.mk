@@ -84,11 +84,13 @@ export HOLD_SLACK_MARGIN = 6
 # Drop analysis needs resistance on the strap layers
 export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/strap_rc.tcl
 
-# Rebuild a stage when one of its hooks changes
+# Rebuild a stage when the content of one of its hooks changes
+STAMP_DIR = $(or $(WORK_HOME),.)/stamps
+include $(IQC_ROOT)/flow/stamps.mk
 IQC_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(IQC_RESULTS)/1_synth.odb: $(IQC_FUNC_SDC)
-$(IQC_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
-$(IQC_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(IQC_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(IQC_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(IQC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(IQC_FLOW_SDC) $(IQC_FUNC_SDC)
+$(IQC_RESULTS)/1_synth.odb: $(call stamp,$(IQC_FUNC_SDC))
+$(IQC_RESULTS)/2_1_floorplan.odb: $(call stamp,$(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL))
+$(IQC_RESULTS)/2_4_floorplan_pdn.odb: $(call stamp,$(POST_PDN_TCL))
+$(IQC_RESULTS)/3_3_place_gp.odb: $(call stamp,$(POST_GLOBAL_PLACE_TCL))
+$(IQC_RESULTS)/3_5_place_dp.odb: $(call stamp,$(POST_DETAIL_PLACE_TCL))
+$(IQC_RESULTS)/4_1_cts.odb: $(call stamp,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(IQC_FLOW_SDC) $(IQC_FUNC_SDC))

@@ -71,11 +71,13 @@ export PRE_FINAL_REPORT_TCL = $(PAIR_ROOT)/flow/iqc/strap_rc.tcl
 # The SRAM macros inside iqc have no layout in the kit
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Rebuild a stage when one of its hooks changes
+# Rebuild a stage when the content of one of its hooks changes
+STAMP_DIR = $(or $(WORK_HOME),.)/stamps
+include $(PAIR_ROOT)/flow/stamps.mk
 PAIR_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(PAIR_RESULTS)/1_synth.odb: $(PAIR_FUNC_SDC)
-$(PAIR_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL)
-$(PAIR_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL)
-$(PAIR_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(PAIR_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
-$(PAIR_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
+$(PAIR_RESULTS)/1_synth.odb: $(call stamp,$(PAIR_FUNC_SDC))
+$(PAIR_RESULTS)/2_1_floorplan.odb: $(call stamp,$(PRE_FLOORPLAN_TCL))
+$(PAIR_RESULTS)/2_2_floorplan_macro.odb: $(call stamp,$(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL))
+$(PAIR_RESULTS)/2_4_floorplan_pdn.odb: $(call stamp,$(POST_PDN_TCL))
+$(PAIR_RESULTS)/4_1_cts.odb: $(call stamp,$(POST_CTS_TCL))
+$(PAIR_RESULTS)/5_2_route.odb: $(call stamp,$(POST_DETAIL_ROUTE_TCL))
