@@ -51,11 +51,18 @@
       "tb/iqc_pair_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 1,
     "plusargs": [
       "+test=workload",
-      "+test=reset"
+      "+test=reset",
+      "+test=registers",
+      "+test=capture +case=workload",
+      "+test=capture +case=extremes",
+      "+test=capture +case=two_captures",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",
