@@ -38,6 +38,9 @@ FLAT_TIMING_BLOCK_NETLIST ?= $(CHECKS_SIGNOFF)/iqc/layout/final.v
 FLAT_TIMING_BLOCK_SPEF ?= $(CHECKS_SIGNOFF)/iqc/parasitics
 FLAT_TIMING_PAIR_NETLIST ?= $(CHECKS_SIGNOFF)/iqc_pair/layout/final.v
 FLAT_TIMING_PAIR_SPEF ?= $(CHECKS_SIGNOFF)/iqc_pair/parasitics
+# A flat SPEF of the whole pair, read in place of the block's and the pair's
+# own, which are otherwise merged into one under the work folder
+FLAT_TIMING_SPEF ?=
 FLAT_TIMING_MODES ?= func {constraints/iqc_pair_func.sdc constraints/iqc_pair_flat.sdc} \
 	shift {constraints/iqc_pair_shift.sdc constraints/iqc_pair_flat.sdc}
 FLAT_TIMING_CORNERS ?= slow fast
@@ -86,7 +89,7 @@ check-liberty-timing: $(CHECKS_SEQUENTIAL)
 check-flat-timing: $(CHECKS_SEQUENTIAL)
 	$(CHECKS_ENV) FLAT_TIMING_BLOCK_NETLIST=$(FLAT_TIMING_BLOCK_NETLIST) FLAT_TIMING_BLOCK_SPEF=$(FLAT_TIMING_BLOCK_SPEF) \
 		FLAT_TIMING_PAIR_NETLIST=$(FLAT_TIMING_PAIR_NETLIST) FLAT_TIMING_PAIR_SPEF=$(FLAT_TIMING_PAIR_SPEF) \
-		FLAT_TIMING_MODES='$(FLAT_TIMING_MODES)' FLAT_TIMING_CORNERS='$(FLAT_TIMING_CORNERS)' \
+		FLAT_TIMING_SPEF=$(FLAT_TIMING_SPEF) FLAT_TIMING_MODES='$(FLAT_TIMING_MODES)' FLAT_TIMING_CORNERS='$(FLAT_TIMING_CORNERS)' \
 		FLAT_TIMING_WORK=$(CHECKS_WORK)/flat_timing timeout $(CHECKS_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 check-pin-alignment:

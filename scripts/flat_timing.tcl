@@ -37,19 +37,62 @@ if {![info exists ::env(FLAT_TIMING_CORNER)]} {
     if {![file exists [setting $name]]} { finish "" FAIL "missing netlist [setting $name]" }
     puts "flat_timing: [string tolower [lindex [split $name _] 2]] netlist [setting $name]"
   }
-  foreach name {FLAT_TIMING_BLOCK_SPEF FLAT_TIMING_PAIR_SPEF} {
-    set level [string tolower [lindex [split $name _] 2]]
-    if {[optional $name] eq ""} {
-      puts "flat_timing: no $level parasitics given"
-      continue
-    }
-    foreach {corner tag} $corners {
-      set spef [corner_spef [optional $name] $tag]
-      if {![file exists $spef]} { finish "" FAIL "missing $level parasitics $spef" }
-      puts "flat_timing: $level parasitics at $corner: $spef"
+  set flat [optional FLAT_TIMING_SPEF]
+  if {$flat eq ""} {
+    foreach name {FLAT_TIMING_BLOCK_SPEF FLAT_TIMING_PAIR_SPEF} {
+      set level [string tolower [lindex [split $name _] 2]]
+      if {[optional $name] eq ""} {
+        puts "flat_timing: no $level parasitics given"
+        continue
+      }
+      foreach {corner tag} $corners {
+        set spef [corner_spef [optional $name] $tag]
+        if {![file exists $spef]} { finish "" FAIL "missing $level parasitics $spef" }
+        puts "flat_timing: $level parasitics at $corner: $spef"
+      }
     }
   }
   if {![dict size $corners]} { finish "" FAIL "no corner among $::env(FLAT_TIMING_CORNERS)" }
+
+  # Merge the block's and the pair's parasitics into one flat SPEF a corner, all
+  # corners at once. OpenSTA does not join a net's parasitics across the
+  # instance edges, so reading them apart would leave those nets in part.
+  if {$flat eq "" && [optional FLAT_TIMING_BLOCK_SPEF] ne "" && [optional FLAT_TIMING_PAIR_SPEF] ne ""} {
+    set flat [file join $work flat_spef]
+    file mkdir $flat
+    set merges {}
+    foreach {corner tag} $corners {
+      set output [file join $flat $tag.spef]
+      set log [file join $flat $tag.log]
+      file delete $output
+      set command [list python3 [file join [file dirname $script] merge_spef.py] \
+        --top [corner_spef $::env(FLAT_TIMING_PAIR_SPEF) $tag] --output $output]
+      foreach instance {u_upper u_lower} {
+        lappend command --instance $instance=[corner_spef $::env(FLAT_TIMING_BLOCK_SPEF) $tag]
+      }
+      puts "flat_timing: merging the parasitics at $corner (log $log)"
+      lappend merges [list $corner $log [open "|$command >& $log" w]]
+    }
+    foreach merge $merges {
+      lassign $merge corner log channel
+      set failed [catch { close $channel }]
+      set handle [open $log]
+      while {[gets $handle line] >= 0} {
+        if {[regexp {^merge_spef: (nets|warning|error)} $line]} { puts "flat_timing: $corner [string range $line 12 end]" }
+      }
+      close $handle
+      if {$failed} { finish "" FAIL "cannot merge the parasitics at $corner, see $log" }
+    }
+    set ::env(FLAT_TIMING_SPEF) $flat
+  }
+  if {$flat ne ""} {
+    foreach {corner tag} $corners {
+      set spef [corner_spef $flat $tag]
+      if {![file exists $spef]} { finish "" FAIL "missing flat parasitics $spef" }
+      puts "flat_timing: flat parasitics at $corner: $spef"
+    }
+  }
+
   set runs {}
   foreach {corner tag} $corners {
     foreach {mode sdc} [setting FLAT_TIMING_MODES] { lappend runs [list $corner $mode] }
@@ -125,16 +168,21 @@ foreach instance {u_upper u_lower} {
   if {![llength $found] || [get_property $found ref_name] ne "iqc"} { stop "no instance $instance of iqc" }
 }
 
-# Read the parasitics of each instance and of the pair's own nets
+# Read the flat parasitics, or else those of each instance and of the pair's own nets
 set block_spef [optional FLAT_TIMING_BLOCK_SPEF]
 set pair_spef [optional FLAT_TIMING_PAIR_SPEF]
-if {$block_spef ne ""} {
-  foreach instance {u_upper u_lower} {
-    if {[catch { read_spef -path $instance [corner_spef $block_spef $tag] } message]} { stop "cannot read the block's parasitics: $message" }
+set flat_spef [optional FLAT_TIMING_SPEF]
+if {$flat_spef ne ""} {
+  if {[catch { read_spef [corner_spef $flat_spef $tag] } message]} { stop "cannot read the flat parasitics: $message" }
+} else {
+  if {$block_spef ne ""} {
+    foreach instance {u_upper u_lower} {
+      if {[catch { read_spef -path $instance [corner_spef $block_spef $tag] } message]} { stop "cannot read the block's parasitics: $message" }
+    }
   }
-}
-if {$pair_spef ne ""} {
-  if {[catch { read_spef [corner_spef $pair_spef $tag] } message]} { stop "cannot read the pair's parasitics: $message" }
+  if {$pair_spef ne ""} {
+    if {[catch { read_spef [corner_spef $pair_spef $tag] } message]} { stop "cannot read the pair's parasitics: $message" }
+  }
 }
 
 # Read this mode's constraints. The pair's own registers are none, so its SDC
@@ -174,8 +222,8 @@ foreach line [split $annotation \n] {
   if {[regexp {^u_(upper|lower)/} $name]} { incr inside } else { incr outside }
 }
 note "drivers without parasitics: $inside inside the instances, $outside at the pair level; $partial across the instance edges in part"
-if {$block_spef ne "" && $inside} { lappend failures "$inside drivers in the instances without parasitics" }
-if {$pair_spef ne "" && $outside + $partial} { lappend failures "[expr {$outside + $partial}] drivers at the pair level without full parasitics" }
+if {($block_spef ne "" || $flat_spef ne "") && $inside} { lappend failures "$inside drivers in the instances without parasitics" }
+if {($pair_spef ne "" || $flat_spef ne "") && $outside + $partial} { lappend failures "[expr {$outside + $partial}] drivers at the pair level without full parasitics" }
 
 # Find the worst path of a search, as "slack start end", or empty where none is constrained
 proc worst {args} {
