@@ -82,9 +82,13 @@ foreach name [dict keys $drivers] {
     [ord::dbu_to_microns [expr {abs($sum_x / $loads - $old_x) + abs($sum_y / $loads - $old_y)}]] $loads]
 }
 
-# Repair slew, then setup and hold, at both corners
+# Repair slew, then setup and hold, at both corners. The router first routes
+# every net globally again, because the incremental router starts from the
+# stored guides, and repair stopped on a net whose guides reached one of its
+# four pins (RSZ-0074) in a clean rebuild.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+global_route
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
