@@ -82,17 +82,16 @@ foreach name [dict keys $drivers] {
     [ord::dbu_to_microns [expr {abs($sum_x / $loads - $old_x) + abs($sum_y / $loads - $old_y)}]] $loads]
 }
 
-# Repair slew, then setup and hold, at both corners. The router first routes
-# every net globally again, because the incremental router starts from the
-# stored guides, and repair stopped on a net whose guides reached one of its
-# four pins (RSZ-0074) in a clean rebuild.
+# Repair slew, then setup and hold, at both corners. Setup repair only sizes,
+# swaps pins and Vt and removes buffers: rebuffering builds its trees from the
+# global routes, and in a clean rebuild it stopped on a net whose global route
+# reached one of its four loads (RSZ-0074), with a fresh global route too.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap,vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_state repaired
 
