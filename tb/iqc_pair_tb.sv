@@ -430,6 +430,7 @@ module iqc_pair_tb;
   longint apb_done_cycle [2];
   realtime apb_setup_time [2];
   realtime apb_done_time [2];
+  realtime apb_ready_time [2];
   int apb_waits [2];
 
   // One transfer, started at the next pclk edge unless aligned is set
@@ -462,6 +463,7 @@ module iqc_pair_tb;
       if (pready[unit]) begin
         response = pslverr[unit] ? SLVERR : OKAY;
         read_data = prdata[unit];
+        apb_ready_time[unit] = $realtime;
         break;
       end
       waits++;
@@ -636,8 +638,15 @@ module iqc_pair_tb;
   int capture_delay [2];
   logic [31:0] gain_value [2] = '{32'h0000_4000, 32'h0000_4000};
   logic [31:0] run_gain [2];
+  longint run_setup [2];
+  int run_passes [2];
   cplx_t read_back [2][2][PER_BAND];
+  logic [31:0] read_gain [2][2][PER_BAND];
   bit read_valid [2][2][PER_BAND];
+
+  // Pipeline fill within the bound of a full run at TAPS 2, and the time for a done flag to reach a STATUS poll
+  localparam int RUN_FILL = 7300 - 14 * 512;
+  localparam real DONE_SLACK_NS = 16 * PCLK_PERIOD;
 
   initial
     for (int unit = 0; unit < 2; unit++)
@@ -697,6 +706,8 @@ module iqc_pair_tb;
       error($sformatf("%s CORRELATE band %0d%s ended %s", name(unit), band, gain_pass ? " gain" : "",
                       response_name(response)));
     run_gain[unit] = gain_value[unit];
+    run_setup[unit] = apb_setup_cycle[unit];
+    run_passes[unit] = gain_pass ? 1 : FULL;
     read_status(unit, value);
     if (!value[1])
       error($sformatf("%s STATUS %h does not show the correlator busy after its command", name(unit), value));
@@ -730,6 +741,19 @@ module iqc_pair_tb;
     end
     if (value[which])
       error($sformatf("%s STATUS %h shows the unit busy and done", name(unit), value));
+
+    // One pass of 512 frame positions per entry that the run computes, back to back
+    if (which == 1 && value[9]) begin
+      longint elapsed;
+      longint bound;
+      elapsed = cycle - run_setup[unit];
+      bound = longint'(run_passes[unit] * 512 + RUN_FILL) + longint'(DONE_SLACK_NS / clk_period);
+      $display("%0.3f ns: %s run of %0d passes done after %0d cycles, bound %0d", $realtime, name(unit),
+               run_passes[unit], elapsed, bound);
+      if (elapsed > bound)
+        error($sformatf("%s correlator run of %0d passes took %0d cycles from its command, more than %0d",
+                        name(unit), run_passes[unit], elapsed, bound));
+    end
   endtask
 
   // Wait for the end of a run, with the irq raised by the done flag and dropped by its clear
@@ -776,6 +800,7 @@ module iqc_pair_tb;
   task automatic read_entries(int unit, int band, int first, int count);
     for (int entry = first; entry < first + count; entry++) begin
       read_entry(unit, band, entry, read_back[unit][band][entry]);
+      read_gain[unit][band][entry] = run_gain[unit];
       read_valid[unit][band][entry] = 1;
     end
   endtask
@@ -803,6 +828,23 @@ module iqc_pair_tb;
     end
   endtask
 
+  // Entries of one band from the bench's correlator, each under the loop gain of the run that wrote it
+  function automatic void reference_entries(int unit, int band, pair_t reference[512], logic [25:0] observed[512],
+                                            output cplx_t entries[PER_BAND]);
+    cplx_t under_gain [PER_BAND];
+    logic [31:0] gain;
+    bit computed;
+    computed = 0;
+    for (int entry = 0; entry < PER_BAND; entry++) begin
+      if (read_valid[unit][band][entry] && (!computed || read_gain[unit][band][entry] != gain)) begin
+        gain = read_gain[unit][band][entry];
+        correlate(reference, observed, band, loop_gain(gain), under_gain);
+        computed = 1;
+      end
+      entries[entry] = under_gain[entry];
+    end
+  endfunction
+
   // Compare the read entries with the bench's own correlator for start edge s
   task automatic compare_reference(int unit, longint s);
     pair_t reference [512];
@@ -810,7 +852,7 @@ module iqc_pair_tb;
     cplx_t entries [PER_BAND];
     frame_at(unit, s, capture_delay[unit], reference, observed);
     for (int band = 0; band < 2; band++) begin
-      correlate(reference, observed, band, loop_gain(run_gain[unit]), entries);
+      reference_entries(unit, band, reference, observed, entries);
       for (int entry = 0; entry < PER_BAND; entry++)
         if (read_valid[unit][band][entry] && !same(read_back[unit][band][entry], entries[entry]))
           error($sformatf("%s band %0d entry %0d read %s, the bench's correlator gives %s", name(unit), band, entry,
@@ -837,7 +879,7 @@ module iqc_pair_tb;
           any |= read_valid[unit][band][entry];
         if (!any)
           continue;
-        correlate(reference, observed, band, loop_gain(run_gain[unit]), entries);
+        reference_entries(unit, band, reference, observed, entries);
         for (int entry = 0; entry < PER_BAND; entry++)
           if (read_valid[unit][band][entry] && !same(read_back[unit][band][entry], entries[entry]))
             all = 0;
@@ -956,6 +998,109 @@ module iqc_pair_tb;
     gain_value[unit] = 32'h0000_4000;
   endtask
 
+  // A write presented only while the pclk logic is in reset, then withdrawn: pready must stay low
+  task automatic withdrawn_write(int unit, logic [11:0] address, logic [31:0] data);
+    @(posedge pclk);
+    #0.1;
+    psel[unit] = 1;
+    penable[unit] = 0;
+    pwrite[unit] = 1;
+    paddr[unit] = address;
+    pwdata[unit] = data;
+    pstrb[unit] = 4'b1111;
+    repeat (2) begin
+      @(posedge pclk);
+      #0.1;
+      penable[unit] = 1;
+      @(negedge pclk);
+      if (pready[unit] || pslverr[unit])
+        error($sformatf("%s pready %b pslverr %b for a write to 0x%h while presetn is low", name(unit), pready[unit],
+                        pslverr[unit], address));
+    end
+    @(posedge pclk);
+    #0.1;
+    psel[unit] = 0;
+    penable[unit] = 0;
+    pwrite[unit] = 0;
+  endtask
+
+  // A write held across the end of presetn is served once the pclk logic leaves reset
+  task automatic write_across_presetn(int unit, logic [11:0] address, logic [31:0] data);
+    int waits;
+    @(posedge pclk);
+    #0.1;
+    psel[unit] = 1;
+    penable[unit] = 0;
+    pwrite[unit] = 1;
+    paddr[unit] = address;
+    pwdata[unit] = data;
+    pstrb[unit] = 4'b1111;
+    @(posedge pclk);
+    #0.1;
+    penable[unit] = 1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (pready[unit]) begin
+        if (!presetn)
+          error($sformatf("%s pready high while presetn is low", name(unit)));
+        else if (pslverr[unit])
+          error($sformatf("%s write to 0x%h held across presetn ended PSLVERR", name(unit), address));
+        break;
+      end
+      waits++;
+      if (waits > 100) begin
+        error($sformatf("no pready from the %s instance after presetn", name(unit)));
+        break;
+      end
+    end
+    @(posedge pclk);
+    #0.1;
+    psel[unit] = 0;
+    penable[unit] = 0;
+    pwrite[unit] = 0;
+  endtask
+
+  task automatic withdrawn_writes(int unit, logic [31:0] words [8]);
+    for (int word = 0; word < 8; word++)
+      withdrawn_write(unit, KERNEL_DATA + 12'(4 * word), ~words[word]);
+    withdrawn_write(unit, CONTROL, 32'h3);
+    withdrawn_write(unit, LOOP_GAIN, 32'h1234_5678);
+  endtask
+
+  // Writes of the pclk registers while presetn is low, and one held across its end
+  task automatic writes_around_presetn(inout logic [31:0] kernel_words [2][8]);
+    logic [31:0] late_word [2];
+    $display("%0.3f ns: writes around presetn", $realtime);
+    presetn = 0;
+    repeat (3) @(posedge pclk);
+    for (int unit = 0; unit < 2; unit++)
+      late_word[unit] = 32'(next_random());
+    fork
+      withdrawn_writes(0, kernel_words[0]);
+      withdrawn_writes(1, kernel_words[1]);
+    join
+    fork
+      begin
+        repeat (2) @(posedge pclk);
+        #1.0;
+        presetn = 1;
+      end
+      write_across_presetn(0, KERNEL_DATA + 12'h1C, late_word[0]);
+      write_across_presetn(1, KERNEL_DATA + 12'h1C, late_word[1]);
+    join
+
+    // Only the held write took effect, and CONTROL and LOOP_GAIN are back at their reset values
+    for (int unit = 0; unit < 2; unit++) begin
+      kernel_words[unit][7] = late_word[unit];
+      for (int word = 0; word < 8; word++)
+        check_reg(unit, KERNEL_DATA + 12'(4 * word), kernel_words[unit][word]);
+      check_reg(unit, CONTROL, 0);
+      check_reg(unit, LOOP_GAIN, 32'h0000_4000);
+      gain_value[unit] = 32'h0000_4000;
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] kernel_words [2][8];
@@ -1031,6 +1176,7 @@ module iqc_pair_tb;
       check_reg(unit, CONTROL, unit == 0 ? 3 : 2);
       check_reg(unit, LOOP_GAIN, gain_value[unit]);
     end
+    writes_around_presetn(kernel_words);
 
     // A commit refused by its strobes leaves the set as it was, and cfg_apply shows which contents it holds
     $display("%0.3f ns: kernel commits", $realtime);
@@ -1160,20 +1306,29 @@ module iqc_pair_tb;
     finish_unit(unit, 0);
   endtask
 
-  // Full runs and gain passes of both bands, in an order of each instance's own
+  // Full runs and gain passes of both bands, in an order of each instance's own. Gain passes run under another
+  // loop gain, and each instance has one after the full run of its band, so that rewritten cross entries show.
   task automatic correlate_window(int unit);
     int order [4][2];
     cplx_t first_read [2][PER_BAND];
     if (unit == 0)
       order = '{'{0, 0}, '{1, 0}, '{0, 1}, '{1, 1}};
     else
-      order = '{'{1, 1}, '{1, 0}, '{0, 1}, '{0, 0}};
+      order = '{'{1, 0}, '{0, 1}, '{1, 1}, '{0, 0}};
     forget_entries(unit);
     for (int step = 0; step < 4; step++) begin
       int band;
       bit gain_pass;
+      logic [31:0] gain;
       band = order[step][0];
       gain_pass = 1'(order[step][1]);
+
+      // Set the loop gain of this run
+      gain = gain_pass ? case_param[4] ^ 32'h0400_0400 : case_param[4];
+      if (gain != gain_value[unit]) begin
+        write_reg(unit, LOOP_GAIN, gain);
+        gain_value[unit] = gain;
+      end
       start_correlate(unit, band, gain_pass);
       if (step == 0) begin
         logic [31:0] value;
@@ -1325,33 +1480,49 @@ module iqc_pair_tb;
     error($sformatf("%s ACC read after rst_n was never served", name(unit)));
   endtask
 
-  // rst_n alone at a given delay into an ACC read of the lower instance
-  int outcomes [3] = '{0, 0, 0};
+  // rst_n alone at a given delay into an ACC read of each instance
+  int outcomes [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+
+  task automatic judge_trial(int unit, response_t response, logic [31:0] data);
+    outcomes[unit][int'(response)]++;
+    if (response == DROPPED)
+      error($sformatf("%s ACC read under rst_n was dropped", name(unit)));
+    else if (apb_done_time[unit] < reset_assert_time) begin
+      if (response != OKAY)
+        error($sformatf("%s ACC read clear of rst_n ended %s", name(unit), response_name(response)));
+    end else begin
+      if (response == OKAY && apb_done_time[unit] > reset_assert_time + 2 * clk_period + 5 * PCLK_PERIOD)
+        error($sformatf("%s ACC read ended OKAY %0.3f ns into rst_n", name(unit),
+                        apb_done_time[unit] - reset_assert_time));
+      if (apb_done_time[unit] > reset_assert_time + 8 * PCLK_PERIOD)
+        error($sformatf("%s ACC read pending at rst_n ended %0.3f ns into the reset", name(unit),
+                        apb_done_time[unit] - reset_assert_time));
+
+      // The reset copy needs two pclk edges after the clk logic enters reset, and a waiting access fails
+      // only on the third cycle of the copy, so that an acknowledge already on its way back still arrives
+      if (response == SLVERR && apb_ready_time[unit] < reset_assert_time + 4 * PCLK_PERIOD)
+        error($sformatf("%s ACC read pending at rst_n failed %0.3f ns into the reset, before its copy's third cycle",
+                        name(unit), apb_ready_time[unit] - reset_assert_time));
+    end
+    if (response == OKAY && data != baseline[unit][0][31:0])
+      error($sformatf("%s ACC read under rst_n returned %h, expected %h", name(unit), data, baseline[unit][0][31:0]));
+  endtask
 
   task automatic reset_trial(real delay);
-    logic [31:0] data;
-    response_t response;
+    logic [31:0] data [2];
+    response_t response [2];
     @(posedge pclk);
     fork
       pulse_reset(1, 0, RESET_NS, 0.1 + delay);
-      apb_access(1, 0, ACC + 12'(8 * baseline_word), 0, 4'b0000, data, response, 1);
+      apb_access(0, 0, ACC + 12'(8 * baseline_word), 0, 4'b0000, data[0], response[0], 1);
+      apb_access(1, 0, ACC + 12'(8 * baseline_word), 0, 4'b0000, data[1], response[1], 1);
     join
-    outcomes[int'(response)]++;
-    if (response == DROPPED)
-      error("an ACC read under rst_n was dropped");
-    else if (apb_done_time[1] < reset_assert_time) begin
-      if (response != OKAY)
-        error($sformatf("an ACC read clear of rst_n ended %s", response_name(response)));
-    end else begin
-      if (response == OKAY && apb_done_time[1] > reset_assert_time + 2 * clk_period + 5 * PCLK_PERIOD)
-        error($sformatf("an ACC read ended OKAY %0.3f ns into rst_n", apb_done_time[1] - reset_assert_time));
-      if (apb_done_time[1] > reset_assert_time + 8 * PCLK_PERIOD)
-        error($sformatf("an ACC read pending at rst_n ended %0.3f ns into the reset",
-                        apb_done_time[1] - reset_assert_time));
-    end
-    if (response == OKAY && data != baseline[1][0][31:0])
-      error($sformatf("an ACC read under rst_n returned %h, expected %h", data, baseline[1][0][31:0]));
-    served_read(1);
+    for (int unit = 0; unit < 2; unit++)
+      judge_trial(unit, response[unit], data[unit]);
+    fork
+      served_read(0);
+      served_read(1);
+    join
   endtask
 
   // Hold a read of ID across the end of presetn: pready stays low until the pclk logic leaves reset
@@ -1450,7 +1621,7 @@ module iqc_pair_tb;
       check_baseline(unit, "after rst_n");
     end
 
-    // rst_n swept over every cycle of an ACC read of the lower instance
+    // rst_n swept over every cycle of an ACC read on both instances
     apb_access(1, 0, ACC + 12'(8 * baseline_word), 0, 4'b0000, data, response);
     if (response != OKAY || data != baseline[1][0][31:0])
       error($sformatf("lower ACC read ended %s with %h, expected %h", response_name(response), data,
@@ -1460,10 +1631,12 @@ module iqc_pair_tb;
     $display("%0.3f ns: ACC reads take %0.1f ns, %0d trials", $realtime, length, trials);
     for (int trial = 0; trial <= trials; trial++)
       reset_trial(real'(trial) * clk_period);
-    $display("%0.3f ns: ACC reads under rst_n ended OKAY %0d and PSLVERR %0d times", $realtime, outcomes[0],
-             outcomes[1]);
-    if (outcomes[1] == 0)
-      error("no ACC read was pending when rst_n fell");
+    for (int unit = 0; unit < 2; unit++) begin
+      $display("%0.3f ns: %s ACC reads under rst_n ended OKAY %0d and PSLVERR %0d times", $realtime, name(unit),
+               outcomes[unit][0], outcomes[unit][1]);
+      if (outcomes[unit][1] == 0)
+        error($sformatf("no %s ACC read was pending when rst_n fell", name(unit)));
+    end
     for (int unit = 0; unit < 2; unit++) begin
       wait_clk_ready(unit);
       check_status(unit, 0, "after the rst_n sweep");
