@@ -171,3 +171,14 @@ signoff:
 	$(MAKE) checks-pair || failed="$$failed checks-pair"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
+
+# Layout picture of a database, 480 pixels wide: make picture PICTURE_ODB=... PICTURE=runs/NAME.png
+PICTURE_ODB ?= $(IQC_ECO_RESULTS)/6_final.odb
+PICTURE_WIDTH ?= 480
+.PHONY: picture
+picture:
+	@test -n "$(PICTURE)" || { echo "picture: set PICTURE to the PNG to write"; exit 1; }
+	@mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PNG=$(abspath build/picture/full.png) \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	convert build/picture/full.png -resize $(PICTURE_WIDTH)x -colors 256 PNG8:$(PICTURE)
