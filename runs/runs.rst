@@ -63,6 +63,39 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 59,764
      - 7,633
+   * - :doc:`05_pair`
+     - 26db28d
+     - 1
+     - pair GDS, full sign-off
+     - +144 (``func``)
+     - 0 (``func``)
+     - -250 (``shift``)
+     - 0
+     - 0
+     - 791 port buffers
+     - 62.6
+   * - :doc:`06_iqc_signoff`
+     - b51498c
+     - 1
+     - run 04 recorded, SIGNOFF PASS
+     - +7.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 59,764
+     - 7,633
+   * - :doc:`07_clean_rebuild`
+     - 30dbf66
+     - 1
+     - clean rebuild, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 59,866
+     - 7,637
 
 Cells count placed instances without taps and fill. From run 03 on, setup
 and hold are sign-off's, with extracted parasitics.
