@@ -42,12 +42,12 @@ parasitics and 5% OCV.
 | Clock insertion | at most 350 ps | 280 / 214 / 176 ps at SS / TT / FF (scripts/clock_tree.tcl) | 07_clean_rebuild |
 | Clock skew | at most 80 ps | 42.1 / 32.8 / 28.3 ps at SS / TT / FF | 07_clean_rebuild |
 | Clock-pin slew at TT | at most 60 ps | 43.6 ps | 07_clean_rebuild |
-| Static IR drop | 2.5% in `iqc`, 0.5% in `iqc_pair` | 0.98% in `iqc`, 0.23% in `iqc_pair` | 07_clean_rebuild |
+| Static IR drop | 2.5% in `iqc`, 0.5% in `iqc_pair` | 0.98% in `iqc`, 0.24% in `iqc_pair` | 07_clean_rebuild |
 | Chained paths in the pair | timing cleanly | setup +388 ps at SS, hold +52.9 ps at FF (flat, stitched SPEF) | 07_clean_rebuild |
 | Shift hold at the pair's inputs | met | -249 ps at SS (open) | signoff/pending |
 | Liberty against flat timing | within 10 ps | within 8.8 ps at every corner | 07_clean_rebuild |
 | Mutants, `iqc` | 85% of 30, 70% of 20 control | 100%, 95% | 07_clean_rebuild |
-| Mutants, `iqc_pair` | 85% of 30, 70% of 20 control | 93.3%, 95% (separate run on the bench of commit e17d550) | runs/07_clean_rebuild.rst |
+| Mutants, `iqc_pair` | 85% of 30, 70% of 20 control | 93.3%, 95% | 07_clean_rebuild, recorded at 024dde4 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 07_clean_rebuild |
 | Power on the workload, TT | | 64.3 mW, 34.9 mW of it in the macros | 07_clean_rebuild |
 
