@@ -87,9 +87,20 @@ min = 1.0
 figure = "bench_latency_cycles"
 max = 11
 
+# A full run at TAPS = 1: five passes of 512 cycles and the fill that the
+# 7,300-cycle figure at TAPS = 2 allows (7,300 - 14 x 512 = 132)
 [[goal]]
 figure = "bench_correlator_cycles"
-max = 7300
+max = 2692
+
+# Outline from the frozen netlist at 54% starting utilization and aspect 1.25,
+# on the stacking grid (height 19 x 8.64 um, width 76 x 1.728 um): 131.328 x
+# 164.160 um. It replaces the 131.760 x 164.700 um first declared at the freeze,
+# whose height is off the M4 and M6 grid.
+[[goal]]
+figure = "die_area_um2"
+min = 21550
+max = 21570
 
 # Outline aspect, height over width
 [[goal]]

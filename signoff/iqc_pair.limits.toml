@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# The level's own logic is port buffers only
+# The synthesized netlist holds the two instances only; the port buffers are
+# placed by the flow and are not counted here
 cells = 200
 
 [limits]
@@ -31,14 +32,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Functional port budgets follow the instances' clock insertion and stand in the level's own configuration
-
-# Scan shift budgets
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+# Outer port budgets in both modes follow the instances' own budgets and their
+# clock insertion behind the pair's clock ports, so they stand in the level's
+# own configuration
 
 # Drivers and loads in every mode
 [[timing.port]]
