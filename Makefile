@@ -93,7 +93,8 @@ check-floorplan:
 	FLOORPLAN_ODB=$(IQC_RESULTS)/2_floorplan.odb PLACED_ODB=$(IQC_RESULTS)/3_place.odb \
 		FLOW_CONFIG=flow/iqc/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a placed database with u_ref0 mirrored
+# The floorplan check must fail on a placed database with u_ref0 mirrored, and
+# on one whose outline is off the stacking grid
 .PHONY: check-floorplan-negative
 check-floorplan-negative:
 	PLACED_ODB=$(IQC_RESULTS)/3_place.odb BAD_ODB=$(IQC_RESULTS)/3_place_flipped.odb \
@@ -104,6 +105,14 @@ check-floorplan-negative:
 		echo "check-floorplan-negative: FAIL, the check passed a flipped macro"; exit 1; fi
 	grep -E "FAIL +ref0 orientation +MY, planned R0" $(IQC_RESULTS)/check_floorplan_flipped.log
 	@echo "check-floorplan-negative: PASS, the flipped macro was caught"
+	PLACED_ODB=$(IQC_RESULTS)/3_place.odb BAD_ODB=$(IQC_RESULTS)/3_place_old_outline.odb \
+		openroad -no_init -exit tests/faults/old_outline.tcl
+	if FLOORPLAN_ODB=$(IQC_RESULTS)/2_floorplan.odb PLACED_ODB=$(IQC_RESULTS)/3_place_old_outline.odb \
+		FLOW_CONFIG=flow/iqc/config.mk openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(IQC_RESULTS)/check_floorplan_old_outline.log 2>&1; then \
+		echo "check-floorplan-negative: FAIL, the check passed an outline off the stacking grid"; exit 1; fi
+	grep -E "FAIL +outline on stacking grid +131.760 x 164.700 um is off .*M4 0.048.*M6 0.064" $(IQC_RESULTS)/check_floorplan_old_outline.log
+	@echo "check-floorplan-negative: PASS, the outline off the stacking grid was caught"
 
 # Continuous integration, the README's test command
 .PHONY: ci
@@ -146,14 +155,25 @@ pair-report:
 	$(PAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iqc_pair/report_timing.tcl REPORT_MODE=$(PAIR_MODE) \
 		RUN_LOG_NAME_STEM=report_$(PAIR_MODE)
 
-# Mean clock insertion of the routed iqc at SS and FF, for the pair's budgets
+# Mean clock insertion of the routed iqc at each corner and mode, and the
+# pair's own clock and port-path terms at each corner, for the pair's budgets
 PAIR_INSERTION_ODB ?= $(IQC_ECO_RESULTS)/6_final.odb
-.PHONY: pair-insertion
+.PHONY: pair-insertion pair-terms pair-budgets
 pair-insertion:
-	for corner in SS FF; do \
-		PAIR_INSERTION_CORNER=$$corner PAIR_INSERTION_ODB=$(PAIR_INSERTION_ODB) PAIR_INSERTION_SPEF=$(PAIR_IQC_VIEWS)/iqc.spef \
-		PAIR_INSERTION_SDC=constraints/iqc_func.sdc FLOW_HOME=$(FLOW_HOME) \
-		openroad -no_init -exit -threads $(PAIR_CORES) flow/iqc_pair/insertion.tcl | grep "^Insertion:" || exit 1; done
+	for corner in SS TT FF; do for mode in func shift; do \
+		PAIR_INSERTION_CORNER=$$corner PAIR_INSERTION_MODE=$$mode PAIR_INSERTION_ODB=$(PAIR_INSERTION_ODB) \
+		PAIR_INSERTION_SPEF=$(PAIR_IQC_VIEWS)/iqc.spef PAIR_INSERTION_SDC=constraints/iqc_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit -threads $(PAIR_CORES) flow/iqc_pair/insertion.tcl | grep "^Insertion:" || exit 1; done; done
+
+pair-terms:
+	for corner in SS TT FF; do \
+		PAIR_TERMS_CORNER=$$corner PAIR_TERMS_ODB=$(PAIR_RESULTS)/6_final.odb PAIR_TERMS_SPEF=$(PAIR_RESULTS)/6_final.spef \
+		PAIR_TERMS_VIEWS=$(PAIR_IQC_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit -threads $(PAIR_CORES) flow/iqc_pair/terms.tcl | grep "^Terms:" || exit 1; done
+
+# Every budget of the pair's table, by corner and mode
+pair-budgets:
+	tclsh scripts/pair_budgets.tcl
 
 # Project sign-off scripts
 include scripts/checks.mk

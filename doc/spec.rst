@@ -376,3 +376,47 @@ chain. ``scan_in[k]`` feeds chain ``k`` and chain ``k`` ends on
 ``scan_out[k]``. ``scan_en`` selects the scan path, forces every chip enable
 low and enables every clock gate. ``test_mode`` bypasses the reset
 synchronizers. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is sized from the frozen netlist for 54% starting utilization
+(standard cells with every flop at the size of its scan flop, taps and
+macros, over the core) at a height of 1.25 times the width, and then placed
+on the stacking grid. Eight instances stand in each column of the chip, so an
+instance sits at every multiple of the block height, and its west and east
+pins and its horizontal wiring stay on the chip's tracks only if the height is
+a whole number of every horizontal pitch. The grid steps are the least common
+multiples of the kit's figures:
+
+.. list-table:: Stacking grid
+   :header-rows: 1
+
+   * - Direction
+     - Figures
+     - Step
+   * - Height
+     - Row height and M2 pattern 0.270 um, M4 0.048 um, M6 0.064 um, M8
+       0.080 um
+     - 8.640 um
+   * - Width
+     - Site 0.054 um, M1 and M3 0.036 um, M5 0.048 um, M7 0.064 um
+     - 1.728 um
+
+The platform's track offsets are counted from the die origin, so with these
+steps the tracks of an instance placed at ``y = k * height`` continue those
+of the instance below on one pattern. At aspect 1.25 the height is ``8.64 n``
+and the width ``6.912 n`` (four width steps). With ``n = 19`` the die is
+131.328 x 164.160 um (21,558.9 um2) at 54.3% starting utilization, and
+``n = 20`` would give 49%. The core lies 1.08 um (four rows, 20 sites) inside
+the die on every side, 129.168 x 162.000 um. The floorplan script takes the
+steps from the technology and the flow settings and picks ``n`` by the
+utilization, and the floorplan check fails on any outline off the grid.
+
+The outline replaces the 131.760 x 164.700 um declared at the freeze, whose
+height is 3,431.25 M4 and 2,573.4 M6 pitches, so the upper instance of the
+pair had its west and east pins off the M4 grid and needed a track pattern of
+its own. The pair's margin is one height step, 8.64 um, so both instances
+stand on the pair's grid as well. The lowest instance of a column must stand
+at a multiple of 8.64 um from the chip's origin in y, and at a multiple of
+1.728 um in x.

@@ -19,7 +19,7 @@ while {[gets $config line] >= 0} {
 }
 close $config
 foreach key {FLOORPLAN_UTILIZATION DIE_ASPECT MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
-             MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_PCLK_CHAINS} {
+             MIN_ROUTING_LAYER MAX_ROUTING_LAYER IQC_TOP_SUPPLY_LAYER SCAN_CHAINS SCAN_PCLK_CHAINS} {
   if {![dict exists $settings $key]} { error "no $key in $::env(FLOW_CONFIG)" }
 }
 
@@ -52,6 +52,44 @@ set aspect [expr {double([$die dy]) / [$die dx]}]
 set planned [dict get $settings DIE_ASPECT]
 check "die aspect" [expr {abs($aspect - $planned) <= 0.001}] \
   [format "%.4f for %s x %s um, against %s +-0.001" $aspect [um [$die dx]] [um [$die dy]] $planned]
+
+# Outline on the stacking grid. An instance of a column stands at every
+# multiple of the die height, so each horizontal layer's tracks up to the top
+# supply layer (every pattern of M2 among them) and the rows must repeat within
+# the height, and each vertical signal layer's tracks and the sites within the
+# width; the tracks of the instance above then continue those of the one below.
+set tech [[$placed getDb] getTech]
+set top_signal [[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
+set top_supply [[$tech findLayer [dict get $settings IQC_TOP_SUPPLY_LAYER]] getRoutingLevel]
+set off_grid {}
+set steps 0
+foreach row [$placed getRows] {
+  set site [$row getSite]
+  foreach {size step what} [list [$die dy] [$site getHeight] "rows" [$die dx] [$site getWidth] "sites"] {
+    incr steps
+    if {$size % $step} { lappend off_grid "$what [um $step]" }
+  }
+  break
+}
+foreach grid [$placed getTrackGrids] {
+  set layer [$grid getTechLayer]
+  set level [$layer getRoutingLevel]
+  if {[$layer getDirection] eq "HORIZONTAL" && $level <= $top_supply} {
+    for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+      lassign [$grid getGridPatternY $i] origin count step
+      incr steps
+      if {[$die dy] % $step} { lappend off_grid "[$layer getName] [um $step]" }
+    }
+  } elseif {[$layer getDirection] eq "VERTICAL" && $level <= $top_signal} {
+    for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+      lassign [$grid getGridPatternX $i] origin count step
+      incr steps
+      if {[$die dx] % $step} { lappend off_grid "[$layer getName] [um $step]" }
+    }
+  }
+}
+check "outline on stacking grid" [expr {$steps > 2 && ![llength $off_grid]}] \
+  [expr {$steps <= 2 ? "no track grid read" : [llength $off_grid] ? "[um [$die dx]] x [um [$die dy]] um is off [join $off_grid {, }]" : "[um [$die dx]] x [um [$die dy]] um, whole steps of rows, sites and $steps track patterns"}]
 
 # Find each macro by master and wrapper instance
 set core [$placed getCoreArea]

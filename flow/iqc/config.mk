@@ -36,7 +36,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
-# Floorplan: the outline follows the netlist's area
+# Floorplan: the outline follows the netlist's area, on the stacking grid of
+# the horizontal layers up to the top supply layer and the vertical signal layers
 export PRE_FLOORPLAN_TCL = $(IQC_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(IQC_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(IQC_FLOW)/pins.tcl
@@ -59,6 +60,7 @@ export POST_PDN_TCL = $(IQC_FLOW)/pdn_straps.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export IQC_TOP_SUPPLY_LAYER = M9
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -33,15 +33,40 @@ set margin_x [expr {round([ord::microns_to_dbu $::env(CORE_MARGIN_UM)] / double(
 set margin_y [expr {round([ord::microns_to_dbu $::env(CORE_MARGIN_UM)] / double($row_height)) * $row_height}]
 set tap_pitch [ord::microns_to_dbu $::env(TAP_PITCH_UM)]
 
-# Try die heights in whole rows, each with the width in whole sites nearest the aspect,
-# and keep the one whose utilization comes closest to the target
+# The stacking grid. Instances of a column stand at every multiple of the die
+# height, and a chip's columns side by side, so the height is a whole number of
+# rows and of the pitch of every horizontal layer up to the top supply layer
+# (the M2 pattern repeats with the row), and the width a whole number of sites
+# and of the pitch of every vertical signal layer. Each layer's tracks then
+# continue from one instance to the next on one chip-level pattern.
+proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
+proc lcm {a b} { return [expr {$a / [gcd $a $b] * $b}] }
+set grid_y $row_height
+set grid_x $site_width
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set top_supply [[$tech findLayer $::env(IQC_TOP_SUPPLY_LAYER)] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set level [$layer getRoutingLevel]
+  if {[$layer getDirection] eq "HORIZONTAL" && $level <= $top_supply} {
+    set grid_y [lcm $grid_y [$layer getPitch]]
+  } elseif {[$layer getDirection] eq "VERTICAL" && $level <= $top_signal} {
+    set grid_x [lcm $grid_x [$layer getPitch]]
+  }
+}
+puts [format "Outline: stacking grid %.3f um high, %.3f um wide" \
+  [ord::dbu_to_microns $grid_y] [ord::dbu_to_microns $grid_x]]
+
+# Try die heights in whole grid steps, each with the width in whole grid steps
+# nearest the aspect, and keep the one whose utilization comes closest to the target
 set target [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(DIE_ASPECT)
-set guess [expr {int(sqrt(($cell_area + $macro_area) / $target * $aspect) / $row_height)}]
+set guess [expr {int(sqrt(($cell_area + $macro_area) / $target * $aspect) / $grid_y)}]
 set best ""
-for {set rows [expr {$guess / 2}]} {$rows <= 2 * $guess} {incr rows} {
-  set die_height [expr {$rows * $row_height}]
-  set die_width [expr {round($die_height / $aspect / $site_width) * $site_width}]
+for {set steps [expr {max(1, $guess / 2)}]} {$steps <= 2 * $guess + 2} {incr steps} {
+  set die_height [expr {$steps * $grid_y}]
+  set die_width [expr {round($die_height / $aspect / $grid_x) * $grid_x}]
   set core_width [expr {$die_width - 2 * $margin_x}]
   set core_height [expr {$die_height - 2 * $margin_y}]
   set taps [expr {($core_height / $row_height) * ($core_width / $tap_pitch + 2)}]
