@@ -67,7 +67,8 @@
       "+test=perfect_loop",
       "+test=extremes",
       "+test=gain",
-      "+test=registers"
+      "+test=registers",
+      "+test=apb_sequences"
     ]
   },
   "spec": "doc/spec.rst",

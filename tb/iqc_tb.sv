@@ -489,6 +489,74 @@ module iqc_tb;
     test_mode = bus_test_mode;
   end
 
+  // Check APB4 in the middle of each pclk cycle, because every APB signal moves just after a rising edge
+  apb_enable_with_select: assert property (@(negedge pclk) disable iff (!presetn) penable |-> psel)
+    else error("apb_enable_with_select: penable is high without psel");
+  apb_setup_then_access: assert property (@(negedge pclk) disable iff (!presetn) psel && !penable |=> psel && penable)
+    else error("apb_setup_then_access: a setup phase is not followed by an access phase");
+  apb_access_after_setup: assert property (@(negedge pclk) disable iff (!presetn)
+                                           psel && penable |-> $past(psel && !(penable && pready)))
+    else error("apb_access_after_setup: an access phase follows no setup phase");
+  apb_wait_held: assert property (@(negedge pclk) disable iff (!presetn) psel && penable && !pready |=> psel && penable)
+    else error("apb_wait_held: the master left a transfer before pready");
+  apb_stable_paddr: assert property (@(negedge pclk) disable iff (!presetn) psel && penable |-> $stable(paddr))
+    else error("apb_stable_paddr: paddr changed during a transfer");
+  apb_stable_pwrite: assert property (@(negedge pclk) disable iff (!presetn) psel && penable |-> $stable(pwrite))
+    else error("apb_stable_pwrite: pwrite changed during a transfer");
+  apb_stable_pwdata: assert property (@(negedge pclk) disable iff (!presetn) psel && penable && pwrite |-> $stable(pwdata))
+    else error("apb_stable_pwdata: pwdata changed during a write");
+  apb_stable_pstrb: assert property (@(negedge pclk) disable iff (!presetn) psel && penable |-> $stable(pstrb))
+    else error("apb_stable_pstrb: pstrb changed during a transfer");
+  apb_stable_pprot: assert property (@(negedge pclk) disable iff (!presetn) psel && penable |-> $stable(pprot))
+    else error("apb_stable_pprot: pprot changed during a transfer");
+  apb_read_strobes: assert property (@(negedge pclk) disable iff (!presetn) psel && !pwrite |-> pstrb == 4'b0000)
+    else error("apb_read_strobes: pstrb is not zero during a read");
+
+  // Check that the slave answers only in an access phase
+  apb_response_in_access: assert property (@(negedge pclk) disable iff (!presetn) !(psel && penable) |-> !pready && !pslverr)
+    else error($sformatf("apb_response_in_access: pready %b and pslverr %b outside an access phase", pready, pslverr));
+
+  // Take pready only in an access phase
+  function automatic bit response_ready();
+    if (!(psel && penable))
+      error("the bench sampled pready outside an access phase");
+    return pready;
+  endfunction
+
+  // Count transfers and idle cycles
+  longint apb_idle_edges = 0;
+  longint apb_transfers = 0;
+
+  always @(negedge pclk)
+    if (!psel)
+      apb_idle_edges++;
+
+  // Break APB4 once on purpose, to see a check fire. This is for runs by hand only, for example
+  // obj/bench +test=apb_sequences +apb_fault=skip_setup, and such a run must end in BENCH FAIL.
+  // Faults: enable_alone, skip_setup, no_access, sample_early, abort, paddr, pwrite, pwdata, pstrb, pprot, read_strobes
+  string apb_fault = "";
+  bit apb_fault_used = 0;
+
+  initial
+    void'($value$plusargs("apb_fault=%s", apb_fault));
+
+  function automatic bit fault_due(bit write, logic [11:0] address);
+    bit eligible;
+    if (apb_fault == "" || apb_fault_used || !presetn || !rst_n)
+      return 0;
+    case (apb_fault)
+      "pwdata", "pstrb": eligible = write;
+      "read_strobes": eligible = !write;
+      "abort": eligible = !write && address >= ACC;
+      default: eligible = 1;
+    endcase
+    if (eligible) begin
+      apb_fault_used = 1;
+      $display("%0.3f ns: breaking APB4 on purpose (%s) in the transfer to 0x%h", $realtime, apb_fault, address);
+    end
+    return eligible;
+  endfunction
+
   // Reset driver, armed at a pclk edge and timed from it
   bit reset_armed = 0;
   real reset_delay = 0;
@@ -529,27 +597,76 @@ module iqc_tb;
   // (class code drives no design input itself, because Verilator then misses the change in the design's logic)
   class runner;
 
-    // One transfer, started at the next pclk edge unless aligned is set
+    // Wait before a transfer, for the next pclk edge or for a random gap from the range
+    int gap_least = -1;
+    int gap_most = -1;
+    longint gap_total = 0;
+
+    task idle();
+      int count;
+      if (gap_most < 0) begin
+        @(posedge pclk);
+        return;
+      end
+      if ($realtime != pclk_rise)
+        @(posedge pclk);
+      count = gap_least + int'(next_random(apb_random) % longint'(gap_most - gap_least + 1));
+      gap_total += count;
+
+      // Drive noise on the idle bus, which the slave must ignore
+      repeat (count) begin
+        bus_pwrite = 1'(next_random(apb_random));
+        bus_paddr = 12'(next_random(apb_random));
+        bus_pwdata = 32'(next_random(apb_random));
+        bus_pstrb = 4'(next_random(apb_random));
+        bus_pprot = 3'(next_random(apb_random));
+        @(posedge pclk);
+      end
+    endtask
+
+    // One transfer, started after idle() unless aligned is set
     task apb(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        output logic [31:0] read_data, output response_t response, input bit aligned = 0);
       int waits;
+      bit breaking;
       if (!aligned)
-        @(posedge pclk);
+        idle();
       if ($realtime != pclk_rise)
         error("the bench started a transfer away from a pclk edge");
+      breaking = fault_due(write, address);
+      if (breaking && apb_fault == "enable_alone") begin
+        bus_penable = 1;
+        @(posedge pclk);
+      end
       bus_psel = 1;
-      bus_penable = 0;
+      bus_penable = breaking && apb_fault == "skip_setup";
       bus_pwrite = write;
       bus_paddr = address;
       bus_pwdata = write ? data : 32'(next_random(apb_random));
-      bus_pstrb = write ? strobe : 4'b0000;
+      bus_pstrb = write ? strobe : breaking && apb_fault == "read_strobes" ? 4'b0001 : 4'b0000;
       bus_pprot = 3'(next_random(apb_random));
       apb_setup_cycle = cycle;
       apb_setup_time = $realtime + DRIVE_NS;
+      apb_transfers++;
       read_data = '0;
       waits = 0;
+      if (breaking && apb_fault == "sample_early") begin
+        @(negedge pclk);
+        void'(response_ready());
+      end
       @(posedge pclk);
+      if (breaking && apb_fault == "no_access")
+        @(posedge pclk);
       bus_penable = 1;
+      if (breaking)
+        case (apb_fault)
+          "paddr": bus_paddr ^= 12'h004;
+          "pwrite": bus_pwrite = !bus_pwrite;
+          "pwdata": bus_pwdata = ~bus_pwdata;
+          "pstrb": bus_pstrb ^= 4'b0001;
+          "pprot": bus_pprot ^= 3'b001;
+          default: ;
+        endcase
       forever begin
         @(negedge pclk);
         if (!presetn) begin
@@ -557,7 +674,7 @@ module iqc_tb;
           @(posedge pclk);
           break;
         end
-        if (pready) begin
+        if (response_ready()) begin
           response = pslverr ? SLVERR : OKAY;
           read_data = prdata;
           @(posedge pclk);
@@ -567,6 +684,10 @@ module iqc_tb;
         end
         @(posedge pclk);
         waits++;
+        if (breaking && apb_fault == "abort") begin
+          response = DROPPED;
+          break;
+        end
         if (waits > 300) begin
           error($sformatf("no pready within %0d cycles for the %s of 0x%h", waits, write ? "write" : "read", address));
           response = DROPPED;
@@ -1123,6 +1244,7 @@ module iqc_tb;
       "extremes": run.test_extremes();
       "gain": run.test_gain();
       "registers": run.test_registers();
+      "apb_sequences": run.test_apb_sequences();
       default: error($sformatf("unknown test %s", test));
     endcase
     run.finish();

@@ -545,6 +545,111 @@
       end
     endtask
 
+    // apb_sequences: transfers back to back with psel held, then apart by idle gaps of varying length
+
+    // Check that a stretch of transfers kept the idle cycles that idle() chose
+    task check_gaps(string stretch, longint idle_before, longint gaps_before, longint transfers_before);
+      longint idle_cycles;
+      idle_cycles = apb_idle_edges - idle_before;
+      $display("%0.3f ns: %s: %0d transfers with %0d idle cycles between them", $realtime, stretch,
+               apb_transfers - transfers_before, idle_cycles);
+      if (idle_cycles != gap_total - gaps_before)
+        error($sformatf("%s held psel low for %0d cycles, the master chose %0d", stretch, idle_cycles,
+                        gap_total - gaps_before));
+    endtask
+
+    // Local and remote transfers of every kind, with their read data checked
+    task register_burst(int round);
+      logic [31:0] value;
+      logic [31:0] words [8];
+      longint idle_before;
+      longint gaps_before;
+      longint transfers_before;
+      longint s;
+
+      // Mark the start at a pclk edge
+      @(posedge pclk);
+      idle_before = apb_idle_edges;
+      gaps_before = gap_total;
+      transfers_before = apb_transfers;
+
+      // Capture, with the starts that it refuses
+      start_capture(3 + round);
+      refuse(CORRELATE, {31'd0, 1'(round)});
+      refuse(CAPTURE, 32'h5);
+      read_status(value);
+
+      // Write the local registers, then read them back
+      gain_value = {16'(int'(next_random(apb_random) % 1024) - 512), 16'(16384 + int'(next_random(apb_random) % 1024) - 512)};
+      for (int word = 0; word < 8; word++)
+        words[word] = 32'(next_random(apb_random));
+      write_reg(CONTROL, 32'(1 + round));
+      write_reg(LOOP_GAIN, gain_value);
+      for (int word = 0; word < 8; word++)
+        write_reg(KERNEL_DATA + 12'(4 * word), words[word]);
+      check_reg(ID, ID_VALUE);
+      check_reg(CONTROL, 32'(1 + round), 32'h3);
+      check_reg(LOOP_GAIN, gain_value);
+      for (int word = 0; word < 8; word++)
+        check_reg(KERNEL_DATA + 12'(4 * word), words[word]);
+      for (logic [11:0] address = CAPTURE; address <= KERNEL_COMMIT; address += 4)
+        check_reg(address, 0);
+
+      // Read each write straight back
+      for (int word = 7; word >= 0; word--) begin
+        words[word] = ~words[word];
+        write_reg(KERNEL_DATA + 12'(4 * word), words[word]);
+        check_reg(KERNEL_DATA + 12'(4 * word), words[word]);
+      end
+
+      // Refused accesses between good ones
+      write_expect(LOOP_GAIN, ~gain_value, SLVERR, 4'b0111);
+      check_reg(LOOP_GAIN, gain_value);
+      write_expect(ID, 32'h0, SLVERR);
+      check_reg(ID, ID_VALUE);
+      read_expect(12'h044, value, SLVERR);
+      write_expect(12'h800, 32'h3, SLVERR);
+      check_reg(CONTROL, 32'(1 + round), 32'h3);
+      read_status(value);
+
+      // Commit a set, which waits on the clk side
+      commit_expect(48 + round, random_set(511));
+      check_reg(ID, ID_VALUE);
+      check_gaps($sformatf("register stretch %0d", round), idle_before, gaps_before, transfers_before);
+
+      // Prove the commit through the outputs, and let the capture end
+      load_set(48 + round);
+      wait_done(0);
+
+      // Full run and gain pass of one band, read back in one stretch each
+      forget_entries();
+      correlate_band(round, 0);
+      @(posedge pclk);
+      idle_before = apb_idle_edges;
+      gaps_before = gap_total;
+      transfers_before = apb_transfers;
+      read_entries(round, 0, FULL);
+      check_gaps($sformatf("ACC stretch %0d", round), idle_before, gaps_before, transfers_before);
+      correlate_band(round, 1);
+      read_entries(round, GAIN, 1);
+      match_reference(s);
+    endtask
+
+    task test_apb_sequences();
+      start_up(0);
+      wait_clk_ready();
+      for (int round = 0; round < 2; round++) begin
+        gap_least = 0;
+        gap_most = round == 0 ? 0 : 5;
+        if (round == 0)
+          $display("%0.3f ns: round 0, transfers back to back with psel held", $realtime);
+        else
+          $display("%0.3f ns: round 1, 0 to 5 idle cycles between transfers", $realtime);
+        register_burst(round);
+      end
+      gap_most = -1;
+    endtask
+
     // Resets: each alone and both together, swept over every cycle of a transfer
 
     localparam real RESET_NS = 40.0;
