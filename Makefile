@@ -74,6 +74,14 @@ $(IQC_VIEWS)/iqc.gds: $(IQC_ECO_RESULTS)/6_final.gds $(call stamp,flow/iqc/views
 	done
 	cp $(IQC_ECO_RESULTS)/6_final.gds $@
 
+# The hand-off folder for chip integration, as doc/integration.rst lists it
+.PHONY: handoff
+handoff: views
+	@for file in iqc.gds iqc.lef iqc.v iqc.spef iqc.sdc iqc_pins.tsv \
+		iqc_SS.lib iqc_SS_early.lib iqc_TT.lib iqc_TT_early.lib iqc_FF.lib iqc_FF_early.lib; do \
+		test -s $(IQC_VIEWS)/$$file || { echo "handoff: FAIL, no $(IQC_VIEWS)/$$file"; exit 1; }; \
+		echo "handoff: $(IQC_VIEWS)/$$file"; done
+
 # Timing, area and threshold mix of a stage's database as it stands, in one mode
 # (func or shift): make report STAGE=5_1_grt MODE=shift
 MODE ?= func

@@ -27,36 +27,47 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The pair has no registers, so its budgets count from the clock ports. Each is
-# the instance's budget moved by the clock insertion in front of the instance's
-# registers, as signoff/iqc_pair.toml derives it.
+# the instance's own budget moved by the clock insertion in front of the
+# instance's registers and by the port path, at this corner.
 source /opt/signoff/sdc.tcl
+# A test may name another table in IQC_PAIR_BUDGETS
+if {[info exists ::env(IQC_PAIR_BUDGETS)]} {
+  source $::env(IQC_PAIR_BUDGETS)
+} else {
+  source [file join [file dirname [info script]] iqc_pair_budgets.tcl]
+}
+set budget_row [iqc_pair_row]
 set clk_arrival [at_mean_arrival clk]
 set pclk_arrival [at_mean_arrival pclk]
 
 # West samples and kernel selection of both instances
 set west_inputs [get_ports {upper_din_* upper_cfg_* lower_din_* lower_cfg_*}]
-set_input_delay {*}$clk_arrival -max 669 $west_inputs
-set_input_delay {*}$clk_arrival -min 314 $west_inputs
+set budget [iqc_pair_budget $budget_row func west clk]
+set_input_delay {*}$clk_arrival -max [dict get $budget input_max] $west_inputs
+set_input_delay {*}$clk_arrival -min [dict get $budget input_min] $west_inputs
 
-# East samples. Their derived budget of 0 is raised to 1 ps, the least that
-# sign-off takes.
+# East samples
 set east_outputs [get_ports {upper_dout_* lower_dout_*}]
-set_output_delay {*}$clk_arrival -max 1 $east_outputs
-set_output_delay {*}$clk_arrival -min -221 $east_outputs
+set budget [iqc_pair_budget $budget_row func east clk]
+set_output_delay {*}$clk_arrival -max [dict get $budget output_max] $east_outputs
+set_output_delay {*}$clk_arrival -min [dict get $budget output_min] $east_outputs
 
 # Chained buses into u_upper and out of u_lower
-set_input_delay {*}$clk_arrival -max 759 [get_ports north_*]
-set_input_delay {*}$clk_arrival -min 314 [get_ports north_*]
-set_output_delay {*}$clk_arrival -max 90 [get_ports south_*]
-set_output_delay {*}$clk_arrival -min -221 [get_ports south_*]
+set budget [iqc_pair_budget $budget_row func north clk]
+set_input_delay {*}$clk_arrival -max [dict get $budget input_max] [get_ports north_*]
+set_input_delay {*}$clk_arrival -min [dict get $budget input_min] [get_ports north_*]
+set budget [iqc_pair_budget $budget_row func south clk]
+set_output_delay {*}$clk_arrival -max [dict get $budget output_max] [get_ports south_*]
+set_output_delay {*}$clk_arrival -min [dict get $budget output_min] [get_ports south_*]
 
 # APB of both instances
 set apb_inputs [get_ports {*_paddr* *_psel *_penable *_pwrite *_pwdata* *_pstrb* *_pprot*}]
 set apb_outputs [get_ports {*_prdata* *_pready *_pslverr *_irq}]
-set_input_delay {*}$pclk_arrival -max 2007 $apb_inputs
-set_input_delay {*}$pclk_arrival -min 207 $apb_inputs
-set_output_delay {*}$pclk_arrival -max 1552 $apb_outputs
-set_output_delay {*}$pclk_arrival -min -154 $apb_outputs
+set budget [iqc_pair_budget $budget_row func apb pclk]
+set_input_delay {*}$pclk_arrival -max [dict get $budget input_max] $apb_inputs
+set_input_delay {*}$pclk_arrival -min [dict get $budget input_min] $apb_inputs
+set_output_delay {*}$pclk_arrival -max [dict get $budget output_max] $apb_outputs
+set_output_delay {*}$pclk_arrival -min [dict get $budget output_min] $apb_outputs
 
 # The resets are asynchronous at the pins and enter each instance's reset
 # synchronizers, so they are bounded like crossings

@@ -129,9 +129,11 @@ define expect_failure
 endef
 
 .PHONY: checks-negative check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
-	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-pin-alignment-negative
+	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
+	check-pin-alignment-negative
 checks-negative: check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
-	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-pin-alignment-negative
+	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
+	check-pin-alignment-negative
 
 # Chain 3 cut at its scan input
 check-scan-shift-negative:
@@ -168,6 +170,11 @@ check-liberty-timing-negative: $(CHECKS_SEQUENTIAL)
 check-flat-timing-negative:
 	$(call expect_failure,$(CHECKS_MAKE) check-flat-timing FLAT_TIMING_MODES='func tests/cases/checks/flat_timing_tight.sdc' \
 		FLAT_TIMING_CORNERS=slow CHECKS_WORK=$(CHECKS_NEGATIVE),chained setup slack -)
+
+# The pair's budget table without its fast row, timed at the fast corner
+check-flat-timing-row-negative:
+	$(call expect_failure,IQC_PAIR_BUDGETS=tests/cases/checks/pair_budgets_no_fast.tcl $(CHECKS_MAKE) check-flat-timing \
+		FLAT_TIMING_CORNERS=fast CHECKS_WORK=$(CHECKS_NEGATIVE),no row FF in the table)
 
 # One south pin moved off its north twin in the abstract
 check-pin-alignment-negative:

@@ -18,44 +18,19 @@ name = ["pclk"]
 modes = ["func"]
 uncertainty_ns = [0.008, 0.027]
 
-# Functional port budgets
+# Port budgets in both modes
 #
-# The pair has no registers, so its budgets count from its own clock ports. Each
-# instance's budgets count from the mean arrival of its clock at its registers,
-# which lies C + L after the pair's clock port: C for the pair's own clock tree
-# and wire, L for the instance's insertion behind its clock pin. Between the
-# pair's port and the instance's pin the pair adds B: for an input the wires on
-# either side of the port buffer and any hold buffers, since the port buffer
-# stands in for the driver that the instance's budget already assumes, and for
-# an output the port buffer and its wire. The pair's budgets that leave each
-# instance exactly its own budget are then
-#
-#   input   max = instance budget + L + C - B    min = L + C - B
-#   output  max = instance budget - L - C - B    min = -(L + C + B)
-#
-# One figure serves every corner. Maxima and input minima are taken at the slow
-# corner, where L, C and B are largest, and output minima at the fast corner,
-# where they are smallest, so that each corner keeps at least the instance's own
-# margin, except the setup margin of inputs at the fast corner, which it has to spare.
-#
-# L is the mean insertion at the registers of the routed iqc with its extracted
-# parasitics, measured the way its Liberty views are written: 245 ps for clk and
-# 138 ps for pclk at SS, 155 and 88 ps at FF (make pair-insertion). C is the mean
-# arrival at the instances' clock pins in the routed pair with extracted
-# parasitics, 73 ps at SS and 47 ps at FF for both clocks, and B the mean of the
-# port paths, 4 ps in and 37 ps out at SS and 19 ps out at FF (make pair-report).
-#
-#   north_* in        445 + 245 + 73 - 4 = 759     min 245 + 73 - 4 = 314
-#   south_* out       445 - 245 - 73 - 37 = 90     min -(155 + 47 + 19) = -221
-#   *_din_*, *_cfg_*  355 + 245 + 73 - 4 = 669     min 314
-#   *_dout_* out      355 - 245 - 73 - 37 = 0      min -221
-#                     raised to 1 ps, the least that sign-off takes
-#   APB in            1800 + 138 + 73 - 4 = 2007   min 138 + 73 - 4 = 207
-#   APB out           1800 - 138 - 73 - 37 = 1552  min -(88 + 47 + 19) = -154
+# The pair has no registers, so its budgets count from its own clock ports,
+# while each instance's registers are clocked C + L after them. The pair's SDC
+# takes every budget from one table a corner (constraints/iqc_pair_budgets.tcl),
+# derived from the instances' own budgets, insertion and port paths as the
+# specification's section on pair port budgets gives it. Sign-off holds each
+# SDC figure to the bounds below, which are the largest minimum and the
+# smallest maximum over the corners (make pair-budgets prints both).
 [[timing.port]]
 name = ["*_din_*", "*_cfg_*"]
 modes = ["func"]
-input_ns = [0.314, 0.669]
+input_ns = [0.296, 0.543]
 
 [[timing.port]]
 name = ["*_dout_*"]
@@ -65,7 +40,7 @@ output_ns = [-0.221, 0.001]
 [[timing.port]]
 name = ["north_*"]
 modes = ["func"]
-input_ns = [0.314, 0.759]
+input_ns = [0.296, 0.633]
 
 [[timing.port]]
 name = ["south_*"]
@@ -75,12 +50,31 @@ output_ns = [-0.221, 0.090]
 [[timing.port]]
 name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*"]
 modes = ["func"]
-input_ns = [0.207, 2.007]
+input_ns = [0.189, 1.921]
 
 [[timing.port]]
 name = ["*_prdata*", "*_pready", "*_pslverr", "*_irq"]
 modes = ["func"]
 output_ns = [-0.154, 1.552]
+
+[[timing.port]]
+name = ["*_din_*", "*_cfg_*", "north_*", "*_dout_*", "south_*"]
+modes = ["shift"]
+input_ns = [0.296, 4.188]
+output_ns = [-0.221, 3.645]
+
+[[timing.port]]
+name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*", "*_prdata*", "*_pready", "*_pslverr", "*_irq"]
+modes = ["shift"]
+input_ns = [0.189, 4.121]
+output_ns = [-0.154, 3.752]
+
+# Scan ports of both clocks
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.296, 4.121]
+output_ns = [-0.154, 3.645]
 
 # Corners. Before the port buffers the netlist holds no kit cell, from which the
 # flavours to load would follow, so the library of the port driver is named.

@@ -32,9 +32,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PAIR_IQC_VIEWS)/iqc_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PAIR_IQC_VIEWS)/iqc_FF.lib
 
-# Floorplan: the instances abut north to south inside a margin for the port buffers
+# Floorplan: the instances abut north to south inside a margin for the port
+# buffers, of one step of the stacking grid
 export PRE_FLOORPLAN_TCL = $(PAIR_FLOW)/outline.tcl
-export PAIR_MARGIN_UM = 10
+export PAIR_MARGIN_UM = 8.64
 export CORE_MARGIN_UM = 1.08
 export MACRO_PLACEMENT_TCL = $(PAIR_FLOW)/instances.tcl
 export POST_MACRO_PLACE_TCL = $(PAIR_FLOW)/pins.tcl
@@ -51,6 +52,7 @@ export POST_PDN_TCL = $(PAIR_FLOW)/pdn_instances.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export IQC_TOP_SUPPLY_LAYER = M9
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -75,7 +77,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 STAMP_DIR = $(or $(WORK_HOME),.)/stamps
 include $(PAIR_ROOT)/flow/stamps.mk
 PAIR_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(PAIR_RESULTS)/1_synth.odb: $(call stamp,$(PAIR_FUNC_SDC))
+$(PAIR_RESULTS)/1_synth.odb: $(call stamp,$(PAIR_FUNC_SDC) $(PAIR_ROOT)/constraints/iqc_pair_budgets.tcl)
 $(PAIR_RESULTS)/2_1_floorplan.odb: $(call stamp,$(PRE_FLOORPLAN_TCL))
 $(PAIR_RESULTS)/2_2_floorplan_macro.odb: $(call stamp,$(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL))
 $(PAIR_RESULTS)/2_4_floorplan_pdn.odb: $(call stamp,$(POST_PDN_TCL))

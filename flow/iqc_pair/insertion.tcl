@@ -1,8 +1,9 @@
 # Clock insertion of iqc
 
 # Measure the mean clock arrival at the registers of the routed iqc at one
-# corner, in a session of its own, the way its Liberty views were written: the
-# functional constraints without the driving cell and the derates, scan free.
+# corner and mode, in a session of its own, the way its Liberty views were
+# written: the mode's constraints without the driving cell and the derates, and
+# in functional mode with scan free.
 set tag $::env(PAIR_INSERTION_CORNER)
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {LVT RVT SLVT} {
@@ -24,10 +25,11 @@ interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
 set ::clock_tree_built 1
 read_sdc $::env(PAIR_INSERTION_SDC)
 unset_timing_derate
-unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+set mode $::env(PAIR_INSERTION_MODE)
+if {$mode eq "func"} { unset_case_analysis [get_ports {scan_en test_mode scan_in*}] }
 set_propagated_clock [all_clocks]
 
 # Report the mean of each clock
 foreach clock {clk pclk} {
-  puts [format "Insertion: %s mean insertion of %s %.1f ps" $tag $clock [mean_clock_arrival $clock]]
+  puts [format "Insertion: %s %s mean insertion of %s %.1f ps" $tag $mode $clock [mean_clock_arrival $clock]]
 }

@@ -30,29 +30,3 @@ foreach inst [$block getInsts] {
     error "Instances: unexpected macro [$inst getName]"
   }
 }
-
-# Give M4 one track pattern for each instance, on that instance's own M4 grid.
-# The instance is no whole number of M4 pitches tall, so with one pattern the
-# west and east pins of u_upper would lie off track, and the router finds no
-# access to a block pin off track (DRT-0073).
-set m4 [[ord::get_db_tech] findLayer M4]
-set grid [$block findTrackGrid $m4]
-lassign [$grid getGridPatternY 0] origin count step
-set phase [expr {$origin - [$die yMin]}]
-set patterns_x {}
-for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
-  lappend patterns_x [$grid getGridPatternX $i]
-}
-odb::dbTrackGrid_destroy $grid
-set grid [odb::dbTrackGrid_create $block $m4]
-foreach pattern $patterns_x {
-  $grid addGridPatternX {*}$pattern
-}
-set upper_base [[[$block findInst u_upper] getBBox] yMin]
-foreach {name low high} [list u_lower [$die yMin] $upper_base u_upper $upper_base [expr {[$die yMax] + 1}]] {
-  set base [expr {[[[$block findInst $name] getBBox] yMin] + $phase}]
-  set first [expr {$base - $step * (($base - $low) / $step)}]
-  set lines [expr {($high - 1 - $first) / $step + 1}]
-  $grid addGridPatternY $first $lines $step
-  puts [format "Instances: M4 tracks for %s from %.3f um, %d lines" $name [ord::dbu_to_microns $first] $lines]
-}

@@ -1,6 +1,7 @@
 # IQC pair flow constraints
 
-# Start from the functional mode
+# Start from the functional mode, on the slow row of the budgets
+set ::iqc_pair_flow_session 1
 source $::env(PAIR_FUNC_SDC)
 
 # Free the scan and test controls, which sign-off holds in every mode, so that
@@ -25,11 +26,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend ${domain}_scan_in "scan_in\[$chain\]"
   lappend ${domain}_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_arrival -max 669 [get_ports $clk_scan_in]
-set_input_delay {*}$clk_arrival -min 314 [get_ports $clk_scan_in]
-set_input_delay {*}$pclk_arrival -max 2007 [get_ports $pclk_scan_in]
-set_input_delay {*}$pclk_arrival -min 207 [get_ports $pclk_scan_in]
-set_output_delay {*}$clk_arrival -max 1 [get_ports $clk_scan_out]
-set_output_delay {*}$clk_arrival -min -221 [get_ports $clk_scan_out]
-set_output_delay {*}$pclk_arrival -max 1552 [get_ports $pclk_scan_out]
-set_output_delay {*}$pclk_arrival -min -154 [get_ports $pclk_scan_out]
+set budget [iqc_pair_budget $budget_row func west clk]
+set_input_delay {*}$clk_arrival -max [dict get $budget input_max] [get_ports $clk_scan_in]
+set_input_delay {*}$clk_arrival -min [dict get $budget input_min] [get_ports $clk_scan_in]
+set_output_delay {*}$clk_arrival -max [dict get $budget output_max] [get_ports $clk_scan_out]
+set_output_delay {*}$clk_arrival -min [dict get $budget output_min] [get_ports $clk_scan_out]
+set budget [iqc_pair_budget $budget_row func apb pclk]
+set_input_delay {*}$pclk_arrival -max [dict get $budget input_max] [get_ports $pclk_scan_in]
+set_input_delay {*}$pclk_arrival -min [dict get $budget input_min] [get_ports $pclk_scan_in]
+set_output_delay {*}$pclk_arrival -max [dict get $budget output_max] [get_ports $pclk_scan_out]
+set_output_delay {*}$pclk_arrival -min [dict get $budget output_min] [get_ports $pclk_scan_out]

@@ -1,8 +1,11 @@
 # Pair outline from the instance size
 
 # Two iqc instances stand one above the other inside a margin of PAIR_MARGIN_UM.
-# The margin is rounded up to whole sites, rows and M4 and M5 pitches, so that
-# the pins of u_lower lie on the pair's tracks.
+# The margin is rounded up to the stacking grid that iqc's own outline follows:
+# whole rows and pitches of every horizontal layer up to the top supply layer in
+# y, whole sites and pitches of every vertical signal layer in x. Both
+# instances then sit on every layer's grid of the pair, as a column of eight
+# instances whose lowest one stands at a multiple of that grid does.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set master [$db findMaster iqc]
@@ -28,11 +31,28 @@ proc round_up {length steps} {
   return [expr {int(ceil(double($length) / $grid)) * $grid}]
 }
 
-set pitch_m4 [[[ord::get_db_tech] findLayer M4] getPitch]
-set pitch_m5 [[[ord::get_db_tech] findLayer M5] getPitch]
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set top_supply [[$tech findLayer $::env(IQC_TOP_SUPPLY_LAYER)] getRoutingLevel]
+set steps_y [list $row_height]
+set steps_x [list $site_width]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set level [$layer getRoutingLevel]
+  if {[$layer getDirection] eq "HORIZONTAL" && $level <= $top_supply} {
+    lappend steps_y [$layer getPitch]
+  } elseif {[$layer getDirection] eq "VERTICAL" && $level <= $top_signal} {
+    lappend steps_x [$layer getPitch]
+  }
+}
+foreach {axis length} [list x [$master getWidth] y [$master getHeight]] {
+  if {[round_up $length [set steps_$axis]] != $length} {
+    error "Outline: iqc is [ord::dbu_to_microns $length] um in $axis, off the stacking grid"
+  }
+}
 set margin [ord::microns_to_dbu $::env(PAIR_MARGIN_UM)]
-set margin_x [round_up $margin [list $site_width $pitch_m5]]
-set margin_y [round_up $margin [list $row_height $pitch_m4]]
+set margin_x [round_up $margin $steps_x]
+set margin_y [round_up $margin $steps_y]
 set die_width [expr {[$master getWidth] + 2 * $margin_x}]
 set die_height [expr {2 * [$master getHeight] + 2 * $margin_y}]
 

@@ -8,6 +8,7 @@ foreach stage {6_final 5_route 4_cts 3_place} {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 set mode $::env(REPORT_MODE)
+set ::iqc_pair_flow_session 1
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $::env(PAIR_[string toupper $mode]_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
