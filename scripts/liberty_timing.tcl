@@ -67,8 +67,9 @@ proc write_slacks {file} {
 
 # Apply the same environment to the flat block and to its view: the
 # specification's driver and load on data ports, ideal clock edges without a
-# driving cell, no derates, and budgets of zero, so that each slack gives the
-# port's setup, hold or clock-to-out directly
+# driving cell, the sign-off derates, and budgets of zero, so that each slack
+# gives the port's setup, hold or clock-to-out directly. In the view the
+# derates reach the clock-to-output arcs only, as at a level above.
 set periods {clk 889.0 pclk 4000.0}
 proc constrain {} {
   dict for {clock period} $::periods {
@@ -81,6 +82,10 @@ proc constrain {} {
   set_case_analysis 0 [get_ports scan_in*]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_load 5 [all_outputs]
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set clock [role [get_full_name $port]]
     if {$clock ni {clk pclk}} continue

@@ -69,6 +69,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(IQC_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_PCLK_CHAINS = 14 15
+export PRE_DETAIL_PLACE_TCL = $(IQC_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(IQC_FLOW)/place_checks.tcl
 
 # Clock tree. The SRAM clocks are taken off before the tree and hung on it
@@ -94,5 +95,5 @@ $(IQC_RESULTS)/1_synth.odb: $(call stamp,$(IQC_FUNC_SDC))
 $(IQC_RESULTS)/2_1_floorplan.odb: $(call stamp,$(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL))
 $(IQC_RESULTS)/2_4_floorplan_pdn.odb: $(call stamp,$(POST_PDN_TCL))
 $(IQC_RESULTS)/3_3_place_gp.odb: $(call stamp,$(POST_GLOBAL_PLACE_TCL))
-$(IQC_RESULTS)/3_5_place_dp.odb: $(call stamp,$(POST_DETAIL_PLACE_TCL))
+$(IQC_RESULTS)/3_5_place_dp.odb: $(call stamp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL))
 $(IQC_RESULTS)/4_1_cts.odb: $(call stamp,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(IQC_FLOW_SDC) $(IQC_FUNC_SDC))

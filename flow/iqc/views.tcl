@@ -69,8 +69,11 @@ if {$::env(VIEW_STEP) eq "block"} {
 
 # Timing model of this corner. The model counts a port's driving cell into
 # every arc, the clock port's too, so the functional SDC is read with
-# set_driving_cell left out, and its output loads are set to zero below. The derates are taken off because the top applies
-# its own, and the scan controls are freed so that the model keeps the shift arcs.
+# set_driving_cell left out, and its output loads are set to zero below. The
+# scan controls are freed so that the model keeps the shift arcs. The setup and
+# hold arcs are written under the derates, because they stand for paths inside
+# the block that a level above cannot derate. The clock-to-output tables are
+# then matched without them, because the level above derates those arcs itself.
 if {![file exists $spef]} { error "Views: no parasitics at $spef, write the block views first" }
 read_spef $spef
 rename ::sta::set_driving_cell ::sta::set_driving_cell_kept
@@ -79,7 +82,6 @@ proc ::sta::set_driving_cell {args} {}
 interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
 set ::clock_tree_built 1
 read_sdc $::env(IQC_FUNC_SDC)
-unset_timing_derate
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
@@ -88,6 +90,7 @@ set_clock_latency -source 0 [all_clocks]
 # to the design at the specification's output load of 5 fF
 set model $views/iqc_${corner}_model.lib
 write_timing_model -library_name iqc_$corner -cell_name iqc $model
+unset_timing_derate
 source [file join [file dirname [info script]] timing_model.tcl]
 write_timing_models $model $views/iqc_$corner.lib iqc_$corner $views/iqc_${corner}_early.lib iqc_${corner}_early 5.0
 file delete $model

@@ -14,3 +14,9 @@ set_case_analysis 0 [get_ports scan_in*]
 # Port loads only. write_timing_model counts a driving cell into every arc,
 # which the level above then counts again.
 set_load 5 [all_outputs]
+
+# Sign-off derates, under which the view's setup and hold arcs are written
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
