@@ -99,7 +99,7 @@ check-pin-alignment:
 
 # Every check of a level, run to the end, failing if one failed
 CHECKS_IQC = check-scan-shift check-four-state check-vt-mix check-clock-tree check-liberty-timing
-CHECKS_PAIR = check-flat-timing check-pin-alignment
+CHECKS_PAIR = check-flat-timing check-pin-alignment check-abutment
 
 .PHONY: checks-iqc checks-pair
 checks-iqc checks-pair:
@@ -133,7 +133,7 @@ endef
 	check-pin-alignment-negative
 checks-negative: check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
-	check-pin-alignment-negative
+	check-pin-alignment-negative check-abutment-negative
 
 # Chain 3 cut at its scan input
 check-scan-shift-negative:
@@ -226,3 +226,6 @@ checks-test: checks-test-inputs
 
 checks-test-negative: checks-test-inputs
 	$(CHECKS_MAKE) checks-negative $(CHECKS_TEST_INPUTS) CHECKS_NEGATIVE=$(CHECKS_TEST)/negative
+
+# Chained paths of the pair against the views and flat
+include scripts/abutment.mk
