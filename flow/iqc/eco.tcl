@@ -82,7 +82,10 @@ foreach name [dict keys $drivers] {
     [ord::dbu_to_microns [expr {abs($sum_x / $loads - $old_x) + abs($sum_y / $loads - $old_y)}]] $loads]
 }
 
-# Repair slew, then setup and hold, at both corners. Setup repair only sizes,
+# Repair slew, then setup and hold, at both corners. Hold is repaired to a
+# larger margin than in the flow, because these parasitics come from global
+# routes: SRAM write data pins lost 10 ps of hold from them to sign-off's
+# extraction on the stacking-grid outline. Setup repair only sizes,
 # swaps pins and Vt and removes buffers: rebuffering builds its trees from the
 # global routes, and in a clean rebuild it stopped on a net whose global route
 # reached one of its four loads (RSZ-0074), with a fresh global route too.
@@ -92,7 +95,7 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap,vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_state repaired
 
 # Legalize the new and resized cells only: every other cell is locked while
