@@ -6,9 +6,9 @@
 # from a pair input to the instance pin and B_out from the instance pin to the
 # pair output (make pair-terms). Each row is one corner of sign-off.
 set iqc_pair_terms {
-  SS {clk_func 245.0 pclk_func 138.0 clk_shift 245.0 pclk_shift 138.0 clk_tree 73.0 pclk_tree 73.0 in 22.0 out 37.0}
-  TT {clk_func 188.0 pclk_func 106.0 clk_shift 188.0 pclk_shift 106.0 clk_tree 57.0 pclk_tree 57.0 in 17.0 out 26.0}
-  FF {clk_func 155.0 pclk_func 88.0 clk_shift 155.0 pclk_shift 88.0 clk_tree 47.0 pclk_tree 47.0 in 14.0 out 19.0}
+  SS {clk_func 243.1 pclk_func 139.3 clk_shift 234.4 pclk_shift 139.3 clk_tree 72.7 pclk_tree 73.0 in 28.7 out 36.2}
+  TT {clk_func 186.4 pclk_func 105.7 clk_shift 180.4 pclk_shift 105.7 clk_tree 57.2 pclk_tree 57.5 in 19.9 out 24.9}
+  FF {clk_func 153.0 pclk_func 86.3 clk_shift 148.7 pclk_shift 86.3 clk_tree 48.5 pclk_tree 48.7 in 14.9 out 18.7}
 }
 
 # Instances' own budgets from their mean register arrival, in ps: input and
@@ -19,9 +19,8 @@ set iqc_pair_own {
 }
 
 # Pick the row. Sign-off names its corner's role; the flat timing script runs
-# one corner a session; the flow's own two-corner session takes the slow row,
-# whose minima are the largest, so that the flow repairs no port hold that
-# sign-off would not see at that corner.
+# one corner a session; the flow's own two-corner session takes the row "flow"
+# (see iqc_pair_budget).
 proc iqc_pair_row {} {
   set rows {slow SS typical TT fast FF}
   foreach source {SIGNOFF_ROLE FLAT_TIMING_CORNER} {
@@ -34,7 +33,7 @@ proc iqc_pair_row {} {
       return $row
     }
   }
-  if {[info exists ::iqc_pair_flow_session]} { return SS }
+  if {[info exists ::iqc_pair_flow_session]} { return flow }
   error "iqc_pair budgets: no SIGNOFF_ROLE, FLAT_TIMING_CORNER or flow session to choose a row"
 }
 
@@ -43,7 +42,18 @@ proc iqc_pair_row {} {
 #   output  max = own - L - C - B_out   min = -(L + C + B_out)
 # Minima and maxima round towards the harder side, and an output maximum
 # below 1 ps is raised to 1 ps, the least that sign-off takes.
+#
+# The flow times both corners in one session under one row. It takes the slow
+# row with the fast row's output minima, which are the kindest minima of each
+# direction, so that the flow repairs no port hold that sign-off, a corner at a
+# time under its own row, would not see. The slow row's output minima would
+# ask the fast corner for 134 ps of delay on every output.
 proc iqc_pair_budget {row mode interface clock} {
+  if {$row eq "flow"} {
+    set budget [iqc_pair_budget SS $mode $interface $clock]
+    dict set budget output_min [dict get [iqc_pair_budget FF $mode $interface $clock] output_min]
+    return $budget
+  }
   set terms [dict get $::iqc_pair_terms $row]
   set own [dict get $::iqc_pair_own $mode $interface]
   set late [expr {[dict get $terms ${clock}_$mode] + [dict get $terms ${clock}_tree]}]

@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it
 and got only the requirements and the plan. Each finding below was shown with
 a concrete failing case. The table keeps the case, its severity, the fix now
 in the specification, and the test or run that covers it. A second reading
-of the plan added S1 to S3.
+of the plan added S1 to S3, and the review of the first full pass (runs 05
+and 07) added L1 to L9.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,92 @@ of the plan added S1 to S3.
        completes with correct data
      - Bench run ``resets_clk``: ``rst_n`` in every cycle of an accumulation
        read, each read either PSLVERR or correct
+   * - L1
+     - The block is 164.700 um tall, 3,431.25 M4 and 2,573.4 M6 pitches. The
+       upper instance of the pair has its west and east pins off the pair's M4
+       grid (DRT-0073), and the pair needed one M4 track pattern per
+       instance, which a column of eight would need eight times
+     - high
+     - The outline is 131.328 x 164.160 um, 19 steps of 8.64 um high and 76
+       of 1.728 um wide, derived from the kit's pitches in the
+       specification's floorplan section
+     - The floorplan check in CI, which fails the old outline in its
+       negative test, and the pair routed with one track pattern per layer
+       and DRC clean (run 08)
+   * - L2
+     - The shift budget of [0, 40]% gave every pair input 0 ps of minimum
+       delay from the pair's clock port while the instances' registers are
+       clocked about 318 ps later. 413 of 584 shift hold endpoints missed by
+       up to 249 ps at SS
+     - high
+     - The pair's budgets in both modes are derived from the instances' own
+       budgets, insertion and port paths, in one table a corner
+     - Sign-off timing of ``iqc_pair`` in shift at SS, TT and FF, and
+       ``check-flat-timing`` in shift at slow and fast (run 08)
+   * - L3
+     - The pair's func input minima of 314 ps and 207 ps were C + L - B at
+       SS. Applied at FF, where the sum is about 198 ps and 131 ps, they held
+       fast-corner hold to a budget about 115 ps kinder than the instance's
+       own
+     - medium
+     - Minima per corner from that corner's terms, chosen by ``SIGNOFF_ROLE``
+     - ``make pair-budgets`` prints every value, and sign-off timing of
+       ``iqc_pair`` at each corner (run 08)
+   * - L4
+     - Three mutants (the correlator's read request, an observation read
+       register's hold path and the capture gate's test enable) had neither
+       a killing test nor an argument
+     - medium
+     - Each is argued equivalent while ``scan_en`` is low in the testbench
+       description, with the case that shows it under ``scan_en``
+     - The mutation runs of both levels
+   * - L5
+     - The APB slave decodes in the setup phase and never reads ``penable``,
+       and no assertion checked a master that holds ``psel`` across transfers
+       or breaks the access phase
+     - low
+     - APB4 protocol assertions in every run of the block bench, and the run
+       ``apb_sequences`` with back-to-back and idle-cycle masters. The slave
+       passed both
+     - Bench run ``apb_sequences``, and each assertion seen to fire once on
+       a deliberately broken master
+   * - L6
+     - Sign-off checks the pair at SS, TT and FF, but insertion and port
+       paths were measured at SS and FF only. The right TT input minimum is
+       near 241 ps, so the fast row left TT 42 ps too strict and the slow row
+       73 ps too kind
+     - medium
+     - ``make pair-insertion`` and ``make pair-terms`` measure all three
+       corners, and the table has a TT row
+     - Sign-off timing of ``iqc_pair`` at TT (run 08)
+   * - L7
+     - The pair's flow SDC and the flat timing script read the pair's SDC
+       without ``SIGNOFF_ROLE``, so a bare reference would stop them and a
+       silent fallback to the slow row would make flat timing at fast 115 ps
+       kinder than sign-off
+     - medium
+     - One table sourced by both pair SDCs, chosen by ``SIGNOFF_ROLE``, else
+       the flat timing corner, else, in the flow's two-corner session, the
+       slow row with the fast row's output minima (the slow row's own would
+       ask the fast corner for 134 ps on every output). An unknown role or a
+       missing row stops with an error
+     - ``check-flat-timing`` in both modes at slow and fast, and
+       ``check-flat-timing-row-negative``, which fails on a table without
+       its fast row
+   * - L8
+     - Output minima taken at FF were 134 ps kinder than the instance's own
+       at SS (94 ps for APB), and the port path left out the pair's own input
+       driver, 18, 13 and 10 ps kind at SS, TT and FF
+     - low
+     - Output minima per corner, and the input port path measured from the
+       pair's port, its driver matched by the one that the instance's budget
+       assumes
+     - ``make pair-terms`` and ``make pair-budgets``, and sign-off timing of
+       ``iqc_pair`` (run 08)
+   * - L9
+     - The pair's 10.8 um margin is 168.75 M6 pitches, so both instances sat
+       0.048 um off the pair's M6 grid
+     - low
+     - The pair's margin is one step of 8.64 um, with no per-instance track
+       patterns. The integration notes state the column rule
+     - The pair's routing and DRC with one track pattern per layer (run 08)

@@ -420,3 +420,36 @@ its own. The pair's margin is one height step, 8.64 um, so both instances
 stand on the pair's grid as well. The lowest instance of a column must stand
 at a multiple of 8.64 um from the chip's origin in y, and at a multiple of
 1.728 um in x.
+
+Pair port budgets
+-----------------
+
+The pair has no registers, so its port budgets count from its own clock
+ports, while each instance's registers are clocked ``C + L`` after them.
+``L`` is the instance's mean insertion at its registers and ``C`` the mean
+arrival at the instances' clock pins in the pair. ``B_in`` is the port path
+from a pair input to the instance pin, which starts after the pair's own
+input driver, because that driver matches the one that the instance's budget
+assumes. ``B_out`` is the path from the instance pin to the pair output with
+its load. With ``own`` the instance's own budget from its mean register
+arrival (every minimum 0), the pair's budgets that leave each instance
+exactly its own budget at that corner are
+
+.. code-block:: text
+
+   input   max = own + L + C - B_in     min = L + C - B_in
+   output  max = own - L - C - B_out    min = -(L + C + B_out)
+
+Each term is measured at SS, TT and FF (``make pair-insertion`` for ``L`` in
+both modes, ``make pair-terms`` for ``C`` and ``B``), each figure is rounded
+towards the harder side, and an output maximum under 1 ps is raised to 1 ps,
+the least that sign-off takes. The terms stand in one table a corner, which
+both pair SDCs read. Sign-off picks the row by ``SIGNOFF_ROLE`` and the flat
+timing script by its corner, and a role or corner without a row is an error.
+The flow times both corners in one session and takes the slow row with the
+fast row's output minima, the kindest minima of each direction, so that it
+repairs no port hold that sign-off would not see. No corner of sign-off is
+held to a kinder hold budget than the instance's own.
+``B`` is the mean over the ports, so a port whose path is shorter than the
+mean is held to a budget kinder by the difference (the spread is printed by
+``make pair-terms``).

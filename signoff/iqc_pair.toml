@@ -30,51 +30,51 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.port]]
 name = ["*_din_*", "*_cfg_*"]
 modes = ["func"]
-input_ns = [0.296, 0.543]
+input_ns = [0.287, 0.542]
 
 [[timing.port]]
 name = ["*_dout_*"]
 modes = ["func"]
-output_ns = [-0.221, 0.001]
+output_ns = [-0.220, 0.003]
 
 [[timing.port]]
 name = ["north_*"]
 modes = ["func"]
-input_ns = [0.296, 0.633]
+input_ns = [0.287, 0.632]
 
 [[timing.port]]
 name = ["south_*"]
 modes = ["func"]
-output_ns = [-0.221, 0.090]
+output_ns = [-0.220, 0.093]
 
 [[timing.port]]
 name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*"]
 modes = ["func"]
-input_ns = [0.189, 1.921]
+input_ns = [0.183, 1.921]
 
 [[timing.port]]
 name = ["*_prdata*", "*_pready", "*_pslverr", "*_irq"]
 modes = ["func"]
-output_ns = [-0.154, 1.552]
+output_ns = [-0.153, 1.552]
 
 [[timing.port]]
 name = ["*_din_*", "*_cfg_*", "north_*", "*_dout_*", "south_*"]
 modes = ["shift"]
-input_ns = [0.296, 4.188]
-output_ns = [-0.221, 3.645]
+input_ns = [0.278, 4.183]
+output_ns = [-0.215, 3.657]
 
 [[timing.port]]
 name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*", "*_prdata*", "*_pready", "*_pslverr", "*_irq"]
 modes = ["shift"]
-input_ns = [0.189, 4.121]
-output_ns = [-0.154, 3.752]
+input_ns = [0.183, 4.121]
+output_ns = [-0.153, 3.752]
 
 # Scan ports of both clocks
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.296, 4.121]
-output_ns = [-0.154, 3.645]
+input_ns = [0.278, 4.121]
+output_ns = [-0.153, 3.657]
 
 # Corners. Before the port buffers the netlist holds no kit cell, from which the
 # flavours to load would follow, so the library of the port driver is named.
