@@ -35,10 +35,58 @@ proc timing_model_lookup {index values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
+# Setup and hold arcs of every input in the model, as a dict of input pin to
+# its related clocks
+proc timing_model_constrained_inputs {model} {
+  set handle [open $model]
+  set pin ""
+  set inputs {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+      set related $clock
+    } elseif {$pin ne "" && [regexp {^\s*timing_type\s*:\s*(setup|hold)_rising} $line]} {
+      if {![dict exists $inputs $pin] || $related ni [dict get $inputs $pin]} { dict lappend inputs $pin $related }
+    }
+  }
+  close $handle
+  return $inputs
+}
+
+# Worst setup and hold slack from each constrained input, rise and fall, with
+# the input launched at its clocks' ideal edge. A check that the constraints
+# remove (the resets' hold) has no slack and is left empty.
+proc timing_model_input_slacks {inputs} {
+  set slacks {}
+  dict for {pin clocks} $inputs {
+    set port [get_ports $pin]
+    set add {}
+    foreach clock $clocks {
+      set_input_delay 0 -clock [get_clocks $clock] {*}$add $port
+      set add -add_delay
+    }
+  }
+  dict for {pin clocks} $inputs {
+    set port [get_ports $pin]
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      set value [get_property $port $property]
+      if {![string is double -strict $value] || abs($value) > 1e6} { set value "" }
+      dict set slacks $pin $property $value
+    }
+  }
+  return $slacks
+}
+
 # model: the file that write_timing_model wrote; late, early: the files to
 # write, with their library names; load: the output load in fF at which the
-# models are matched to the design
-proc write_timing_models {model late late_name early early_name load} {
+# models are matched to the design; derated, underated: the input slacks of
+# timing_model_input_slacks under the derates and without them. The setup and
+# hold arcs of write_timing_model leave the derates out, so each is moved by
+# the slack that the derates take from its input.
+proc write_timing_models {model late late_name early early_name load derated underated} {
   set handle [open $model]
   set lines [split [read $handle] \n]
   close $handle
@@ -52,6 +100,8 @@ proc write_timing_models {model late late_name early early_name load} {
   set index {}
   set direction ""
   set tables {}
+  set constraints {}
+  set constraint ""
   set clocks {}
   set capacitances {}
   set number 0
@@ -71,6 +121,12 @@ proc write_timing_models {model late late_name early early_name load} {
       set clock $name
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
       set arc $type
+    } elseif {[regexp {^(setup|hold)_rising$} $arc -> check] && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+      if {$template ne "scalar"} { error "Timing model: the $check arc of $pin is not scalar" }
+      set constraint [list $pin $check $edge]
+    } elseif {[info exists constraint] && $constraint ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\)} $line -> value]} {
+      dict set constraints $number [concat $constraint [list $value]]
+      set constraint ""
     } elseif {$arc eq "rising_edge" && [regexp {^\s*(cell_rise|cell_fall)\(} $line -> name]} {
       set table $name
     } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> text]} {
@@ -125,9 +181,32 @@ proc write_timing_models {model late late_name early early_name load} {
     set number 0
     set moved 0
     set largest 0.0
+    set derated_arcs 0
+    set largest_derate 0.0
+    set untimed {}
     foreach line $lines {
       if {$number == 0 && ![regsub {^library\s*\(\s*[^)]+\)} $line "library ($name)" line]} {
         error "Timing model: $model does not open with a library group"
+      }
+      if {[dict exists $constraints $number]} {
+        lassign [dict get $constraints $number] port check edge value
+        set property [expr {$check eq "setup" ? "slack_max_$edge" : "slack_min_$edge"}]
+        if {![dict exists $derated $port $property] || ![dict exists $underated $port $property]} {
+          error "Timing model: no derated $property at $port"
+        }
+        set before [dict get $underated $port $property]
+        set after [dict get $derated $port $property]
+        if {($before eq "") != ($after eq "")} { error "Timing model: $property at $port is timed on one side only" }
+        if {$before eq ""} {
+          lappend untimed "$port $check"
+          set derate 0.0
+        } else {
+          set derate [expr {$before - $after}]
+        }
+        if {abs($derate) > abs($largest_derate)} { set largest_derate $derate }
+        regexp {^(\s*)} $line -> indent
+        set line "${indent}values(\"[format %.5f [expr {$value + $derate}]]\");"
+        incr derated_arcs
       }
       if {[dict exists $tables $number]} {
         lassign [dict get $tables $number] port clock table index values
@@ -143,7 +222,12 @@ proc write_timing_models {model late late_name early early_name load} {
     }
     close $out
     if {$moved != [dict size $tables]} { error "Timing model: moved $moved of [dict size $tables] tables" }
+    if {$derated_arcs != [dict size $constraints]} { error "Timing model: derated $derated_arcs of [dict size $constraints] checks" }
     puts [format "Timing model: %s, %d clock-to-output tables at %d ports, moved by up to %+.1f ps" \
       $file $moved [llength $ports] $largest]
+    puts [format "Timing model: %s, %d setup and hold arcs derated by up to %+.1f ps" $file $derated_arcs $largest_derate]
+    if {[llength $untimed]} {
+      puts "Timing model: $file, [llength $untimed] arcs left as written, untimed in the block: [join [lsort -unique $untimed] {, }]"
+    }
   }
 }

@@ -71,9 +71,11 @@ if {$::env(VIEW_STEP) eq "block"} {
 # every arc, the clock port's too, so the functional SDC is read with
 # set_driving_cell left out, and its output loads are set to zero below. The
 # scan controls are freed so that the model keeps the shift arcs. The setup and
-# hold arcs are written under the derates, because they stand for paths inside
-# the block that a level above cannot derate. The clock-to-output tables are
-# then matched without them, because the level above derates those arcs itself.
+# hold arcs must carry the derates, because they stand for paths inside the
+# block that a level above cannot derate, and write_timing_model leaves them
+# out, so each is moved by the slack that the derates take from its input. The
+# clock-to-output tables are matched without the derates, because the level
+# above derates those arcs itself.
 if {![file exists $spef]} { error "Views: no parasitics at $spef, write the block views first" }
 read_spef $spef
 rename ::sta::set_driving_cell ::sta::set_driving_cell_kept
@@ -86,12 +88,60 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# The timing model as OpenSTA writes it, then the late and early models matched
-# to the design at the specification's output load of 5 fF
+# The timing model as OpenSTA writes it
 set model $views/iqc_${corner}_model.lib
 write_timing_model -library_name iqc_$corner -cell_name iqc $model
-unset_timing_derate
+
+# Measure the derates' share of each input's checks in a session of the block
+# alone, with each input launched at its clocks' ideal edge. An input delay with
+# a reference pin cannot be replaced, so this one reads the constraints with
+# their input delays left out.
 source [file join [file dirname [info script]] timing_model.tcl]
-write_timing_models $model $views/iqc_$corner.lib iqc_$corner $views/iqc_${corner}_early.lib iqc_${corner}_early 5.0
+set inputs [timing_model_constrained_inputs $model]
+set slacks [file join $views iqc_${corner}_inputs.tcl]
+set probe [open $slacks.run w]
+puts $probe [list set corner $corner]
+puts $probe [list set libraries [concat $::env($libraries) $::env(ADDITIONAL_LIBS)]]
+puts $probe [list set database $::env(RESULTS_DIR)/6_final.odb]
+puts $probe [list set spef $spef]
+puts $probe [list set sdc $::env(IQC_FUNC_SDC)]
+puts $probe [list set inputs $inputs]
+puts $probe [list set output $slacks]
+puts $probe [list source [file join [file dirname [info script]] timing_model.tcl]]
+puts $probe {
+  foreach library $libraries { read_liberty $library }
+  read_db $database
+  read_spef $spef
+  rename ::set_input_delay ::set_input_delay_kept
+  proc ::set_input_delay {args} {}
+  rename ::sta::set_driving_cell ::sta::set_driving_cell_kept
+  rename ::set_driving_cell {}
+  proc ::sta::set_driving_cell {args} {}
+  interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  rename ::set_input_delay {}
+  rename ::set_input_delay_kept ::set_input_delay
+  unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  set derated [timing_model_input_slacks $inputs]
+  unset_timing_derate
+  set underated [timing_model_input_slacks $inputs]
+  set out [open $output w]
+  puts $out [list set derated $derated]
+  puts $out [list set underated $underated]
+  close $out
+}
+close $probe
+exec openroad -no_init -no_splash -exit -threads 1 $slacks.run >@ stdout 2>@ stderr
+source $slacks
+file delete $slacks $slacks.run
+
+# The late and early models matched to the design at the specification's
+# output load of 5 fF
+unset_timing_derate
+write_timing_models $model $views/iqc_$corner.lib iqc_$corner $views/iqc_${corner}_early.lib iqc_${corner}_early 5.0 \
+  $derated $underated
 file delete $model
 puts "Views: iqc_$corner.lib, iqc_${corner}_early.lib"

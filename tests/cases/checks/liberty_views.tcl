@@ -20,7 +20,10 @@ estimate_parasitics -placement
 read_sdc $::env(VIEW_SDC)
 set model $::env(VIEW_LIB).model
 write_timing_model -library_name iqc_$corner -cell_name iqc $model
-unset_timing_derate
 source flow/iqc/timing_model.tcl
-write_timing_models $model $::env(VIEW_LIB) iqc_$corner $::env(VIEW_EARLY_LIB) iqc_${corner}_early 5.0
+set inputs [timing_model_constrained_inputs $model]
+set derated [timing_model_input_slacks $inputs]
+unset_timing_derate
+set underated [timing_model_input_slacks $inputs]
+write_timing_models $model $::env(VIEW_LIB) iqc_$corner $::env(VIEW_EARLY_LIB) iqc_${corner}_early 5.0 $derated $underated
 file delete $model
