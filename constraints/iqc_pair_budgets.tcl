@@ -6,9 +6,9 @@
 # from a pair input to the instance pin and B_out from the instance pin to the
 # pair output (make pair-terms). Each row is one corner of sign-off.
 set iqc_pair_terms {
-  SS {clk_func 243.1 pclk_func 139.3 clk_shift 234.4 pclk_shift 139.3 clk_tree 72.7 pclk_tree 73.0 in 28.7 out 36.2}
-  TT {clk_func 186.4 pclk_func 105.7 clk_shift 180.4 pclk_shift 105.7 clk_tree 57.2 pclk_tree 57.5 in 19.9 out 24.9}
-  FF {clk_func 153.0 pclk_func 86.3 clk_shift 148.7 pclk_shift 86.3 clk_tree 48.5 pclk_tree 48.7 in 14.9 out 18.7}
+  SS {clk_func 243.1 pclk_func 139.3 clk_shift 234.4 pclk_shift 139.3 clk_tree 72.6 pclk_tree 72.9 in 26.2 out 34.5}
+  TT {clk_func 186.4 pclk_func 105.7 clk_shift 180.4 pclk_shift 105.7 clk_tree 57.2 pclk_tree 57.4 in 18.3 out 23.9}
+  FF {clk_func 153.0 pclk_func 86.3 clk_shift 148.7 pclk_shift 86.3 clk_tree 48.5 pclk_tree 48.7 in 13.8 out 17.9}
 }
 
 # Instances' own budgets from their mean register arrival, in ps: input and

@@ -96,6 +96,32 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 59,866
      - 7,637
+   * - :doc:`08_stacking_grid`
+     - 47e7df9
+     - 1
+     - stacking grid, SIGNOFF PASS
+     - +13.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 61,635
+     - 7,774
+   * - :doc:`08_stacking_grid` (pair)
+     - 47e7df9
+     - 1
+     - pair GDS, all checks pass
+     - +103.6 (every mode)
+     - 0
+     - +13.2 (every mode)
+     - 0
+     - 0
+     - port buffers
+     - 61.2
+
+runs/signoff.csv holds the figures that sign-off's record check compares. It
+is written by scripts/record_figures.py from the report of each level's
+sign-off run.
 
 Cells count placed instances without taps and fill. From run 03 on, setup
 and hold are sign-off's, with extracted parasitics.

@@ -30,51 +30,51 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.port]]
 name = ["*_din_*", "*_cfg_*"]
 modes = ["func"]
-input_ns = [0.287, 0.542]
+input_ns = [0.289, 0.543]
 
 [[timing.port]]
 name = ["*_dout_*"]
 modes = ["func"]
-output_ns = [-0.220, 0.003]
+output_ns = [-0.219, 0.005]
 
 [[timing.port]]
 name = ["north_*"]
 modes = ["func"]
-input_ns = [0.287, 0.632]
+input_ns = [0.289, 0.633]
 
 [[timing.port]]
 name = ["south_*"]
 modes = ["func"]
-output_ns = [-0.220, 0.093]
+output_ns = [-0.219, 0.095]
 
 [[timing.port]]
 name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*"]
 modes = ["func"]
-input_ns = [0.183, 1.921]
+input_ns = [0.186, 1.922]
 
 [[timing.port]]
 name = ["*_prdata*", "*_pready", "*_pslverr", "*_irq"]
 modes = ["func"]
-output_ns = [-0.153, 1.552]
+output_ns = [-0.152, 1.554]
 
 [[timing.port]]
 name = ["*_din_*", "*_cfg_*", "north_*", "*_dout_*", "south_*"]
 modes = ["shift"]
-input_ns = [0.278, 4.183]
-output_ns = [-0.215, 3.657]
+input_ns = [0.280, 4.184]
+output_ns = [-0.215, 3.659]
 
 [[timing.port]]
 name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*", "*_prdata*", "*_pready", "*_pslverr", "*_irq"]
 modes = ["shift"]
-input_ns = [0.183, 4.121]
-output_ns = [-0.153, 3.752]
+input_ns = [0.186, 4.122]
+output_ns = [-0.152, 3.754]
 
 # Scan ports of both clocks
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.278, 4.121]
-output_ns = [-0.153, 3.657]
+input_ns = [0.280, 4.122]
+output_ns = [-0.152, 3.659]
 
 # Corners. Before the port buffers the netlist holds no kit cell, from which the
 # flavours to load would follow, so the library of the port driver is named.
