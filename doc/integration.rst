@@ -8,7 +8,8 @@ beamformer weight bus and the observation broadcast from its ``north_*`` pins
 to its ``south_*`` pins through one register stage, so the 155 chained nets
 of a column run from one instance straight into the next. Its ports, registers
 and APB rules are given in the IQC macro interface, and its function in the
-IQC macro specification. Measured figures are those of {{RUN}}.
+IQC macro specification. Measured figures are those of the clean rebuild
+recorded as run 09 in the run records.
 
 Hand-off views
 --------------
@@ -136,9 +137,9 @@ column.
 
 The static drop allowed on each rail is 3% of the supply, shared between the
 levels because their drops add: 2.5% for the block and 0.5% for the level
-above. The block's own drop is {{IR_IQC}}, with the SRAM currents taken as
+above. The block's own drop is 0.92%, with the SRAM currents taken as
 3 mW for each 256-word SRAM and 2 mW for each of the others. The pair's grid
-added {{IR_PAIR}}. Your grid, from its supply to the instances' M9 pins, must
+added 0.29%. Your grid, from its supply to the instances' M9 pins, must
 stay within 0.5% on each rail.
 
 Clocks
@@ -159,20 +160,20 @@ with that insertion and balance it against your own registers.
      - ``clk`` skew
      - ``pclk`` mean at the registers (L)
    * - SS
-     - {{L_CLK_SS}}
-     - {{INS_SS}}
-     - {{SKEW_SS}}
-     - {{L_PCLK_SS}}
+     - 243.1 ps
+     - 280.0 ps
+     - 48.3 ps
+     - 139.3 ps
    * - TT
-     - {{L_CLK_TT}}
-     - {{INS_TT}}
-     - {{SKEW_TT}}
-     - {{L_PCLK_TT}}
+     - 186.4 ps
+     - 212.7 ps
+     - 36.0 ps
+     - 105.7 ps
    * - FF
-     - {{L_CLK_FF}}
-     - {{INS_FF}}
-     - {{SKEW_FF}}
-     - {{L_PCLK_FF}}
+     - 153.0 ps
+     - 173.8 ps
+     - 29.4 ps
+     - 86.3 ps
 
 L is the mean arrival at the registers with extracted parasitics and without
 derates, in functional mode, as ``make pair-insertion`` prints it. The same
@@ -191,8 +192,8 @@ while the north instance's registers are clocked at most 28 ps later and at
 most 8 ps earlier than the south instance's, with one clock uncertainty still
 left on the path. Both instances have the same insertion,
 so this is the window for the skew between their clock pins. The pair's tree
-puts both pins within {{PAIR_PIN_SKEW}}, and its chained paths have
-{{CHAIN_SETUP_SS}} of setup slack at SS and {{CHAIN_HOLD_FF}} of hold slack at
+puts both pins within 0.1 ps for ``clk`` and 0.2 ps for ``pclk``, and its chained paths have
+362.3 ps of setup slack at SS and 64.1 ps of hold slack at
 FF in flat timing. A larger skew can close on that slack, which your own
 timing with the models shows.
 
@@ -357,16 +358,21 @@ The clock-to-output tables are matched to flat timing of the block at the
 specification's load of 5 fF, with ``BUFx2_ASAP7_75t_L`` on the inputs.
 ``make check-liberty-timing`` compares setup and hold at every functional
 input and clock-to-output at every functional output with the flat block,
-both under 5% derates. The models are within {{LIB_MATCH}} of it at every
+both under 5% derates. The models are within 7.4 ps of it at every
 corner (limit 10 ps). ``make check-abutment`` times the 155 chained paths of
 the pair against the models and flat, and lists the models' clock-to-output
-at the load that the seam presents; its figures are in {{RUN}}.
+at the load that the seam presents. Its figures are in run 09.
 
 The models have these known limits:
 
 * Clock-to-output is matched at 5 fF only. At other loads the tables keep
   the slope of the model that OpenSTA writes, which lumps the load at the
-  output buffer, and the error there was not measured.
+  output buffer. At the seam of the pair (0.7 to 4.5 fF with the pin) the
+  late tables read 4.7 to 9.1 ps earlier than flat timing, and other loads
+  were not measured.
+* The setup and hold arcs carry the block's 5% derates, measured as the slack
+  that the derates take from each input. They were matched with the
+  specified driver at the pin, and a slower slew at the pin is not in them.
 * Input setup and hold are scalar, and clock-to-output depends on the load
   only, so no arc follows the transition of your driver or of your clock at
   the pin.
@@ -382,5 +388,5 @@ The models have these known limits:
   it. The SRAM access times and the setup and hold at the SRAM pins are
   therefore estimates at every corner, and so is the slack of every path that
   starts or ends at an SRAM. The SRAM supply pins come from their abstract and
-  their currents are assumed, so the block's static drop {{IR_IQC}} is an
+  their currents are assumed, so the block's static drop of 0.92% is an
   estimate too.

@@ -453,3 +453,67 @@ held to a kinder hold budget than the instance's own.
 ``B`` is the mean over the ports, so a port whose path is shorter than the
 mean is held to a budget kinder by the difference (the spread is printed by
 ``make pair-terms``).
+
+.. list-table:: Measured terms, ps (run 08)
+   :header-rows: 1
+
+   * - Corner
+     - ``L`` of ``clk``, func / shift
+     - ``L`` of ``pclk``
+     - ``C``
+     - ``B_in``
+     - ``B_out``
+   * - SS
+     - 243.1 / 234.4
+     - 139.3
+     - 72.6
+     - 26.2
+     - 34.5
+   * - TT
+     - 186.4 / 180.4
+     - 105.7
+     - 57.2
+     - 18.3
+     - 23.9
+   * - FF
+     - 153.0 / 148.7
+     - 86.3
+     - 48.5
+     - 13.8
+     - 17.9
+
+.. list-table:: Pair budgets from the pair's clock ports, ps (make pair-budgets)
+   :header-rows: 1
+
+   * - Corner
+     - ``north_*`` in (func)
+     - ``*_din_*``, ``*_cfg_*`` in (func)
+     - ``south_*`` out (func)
+     - ``*_dout_*`` out (func)
+     - APB in, out (func)
+     - ``clk`` ports in, out (shift)
+     - ``pclk`` ports in, out (shift)
+   * - SS
+     - 289 to 735
+     - 289 to 645
+     - -350 to 95
+     - -350 to 5
+     - 186 to 1986, -246 to 1554
+     - 280 to 4281, -341 to 3659
+     - 186 to 4186, -246 to 3754
+   * - TT
+     - 225 to 671
+     - 225 to 581
+     - -267 to 178
+     - -267 to 88
+     - 144 to 1945, -187 to 1613
+     - 219 to 4220, -261 to 3739
+     - 144 to 4145, -187 to 3813
+   * - FF
+     - 187 to 633
+     - 187 to 543
+     - -219 to 226
+     - -219 to 136
+     - 121 to 1922, -152 to 1648
+     - 183 to 4184, -215 to 3785
+     - 121 to 4122, -152 to 3848
