@@ -119,7 +119,8 @@ check-floorplan-negative:
 		FLOW_CONFIG=flow/iqc/config.mk openroad -no_init -exit scripts/check_floorplan.tcl \
 		> $(IQC_RESULTS)/check_floorplan_old_outline.log 2>&1; then \
 		echo "check-floorplan-negative: FAIL, the check passed an outline off the stacking grid"; exit 1; fi
-	grep -E "FAIL +outline on stacking grid +131.760 x 164.700 um is off .*M4 0.048.*M6 0.064" $(IQC_RESULTS)/check_floorplan_old_outline.log
+	grep -E "FAIL +outline on stacking grid +131.760 x 164.700 um is off " $(IQC_RESULTS)/check_floorplan_old_outline.log \
+		| grep "M4 0.048" | grep "M6 0.064"
 	@echo "check-floorplan-negative: PASS, the outline off the stacking grid was caught"
 
 # Continuous integration, the README's test command
