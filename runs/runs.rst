@@ -118,6 +118,17 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - port buffers
      - 61.2
+   * - :doc:`09_release`
+     - 9c181ba
+     - 1
+     - clean rebuild, both levels SIGNOFF PASS, release
+     - +13.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 61,635
+     - 7,774
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's
