@@ -121,7 +121,7 @@ timing under the sign-off derates, flat timing of the pair on one stitched
 SPEF a corner in both modes, pin alignment at the abutment, and the
 abutment check, which times the 155 chained paths against the views and flat
 at SS, TT and FF. Each is seen to fail once on a bad input
-(`make checks-negative`). What they leave open stands in signoff/pending.
+(`make checks-negative`). What they leave open stands in tb/pending.
 
 `make signoff` rebuilds both levels from the RTL to GDS, writes the views,
 runs `signoff` on `iqc` and `iqc_pair` and then the project's scripts, and
@@ -142,12 +142,12 @@ pair-terms` measure its terms and `make pair-budgets` prints every value.
 | --- | --- |
 | doc/ | specification, interface, integration notes, testbenches, design review |
 | rtl/, sram/ | RTL, one module per file, and the SRAM models |
-| tb/ | self-checking benches of `iqc` and `iqc_pair` |
+| tb/ | self-checking benches of `iqc` and `iqc_pair`, and the pending list |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test cases (tests/cases/README.rst) |
 | constraints/ | SDC by mode |
 | flow/ | ORFS configuration and hooks |
-| signoff/ | sign-off configurations, the locked limits, pending items |
+| signoff/ | sign-off configurations and the locked limits |
 | scripts/ | the project's own checks |
 | runs/ | run table and records |
 
