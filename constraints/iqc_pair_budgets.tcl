@@ -2,13 +2,17 @@
 
 # Measured terms for each corner, in ps. L is the mean insertion at the
 # registers of the routed iqc in each mode (make pair-insertion), C the mean
-# arrival at the instances' clock pins in the routed pair, B_in the port path
-# from a pair input to the instance pin and B_out from the instance pin to the
-# pair output (make pair-terms). Each row is one corner of sign-off.
+# arrival at the instances' clock pins in the routed pair. The port paths run
+# from a pair input to the instance pin (in) and from the instance pin to the
+# pair output (out), and each direction keeps its shortest and its longest
+# port (make pair-terms). Each row is one corner of sign-off.
 set iqc_pair_terms {
-  SS {clk_func 243.1 pclk_func 139.3 clk_shift 234.4 pclk_shift 139.3 clk_tree 72.6 pclk_tree 72.9 in 26.2 out 34.5}
-  TT {clk_func 186.4 pclk_func 105.7 clk_shift 180.4 pclk_shift 105.7 clk_tree 57.2 pclk_tree 57.4 in 18.3 out 23.9}
-  FF {clk_func 153.0 pclk_func 86.3 clk_shift 148.7 pclk_shift 86.3 clk_tree 48.5 pclk_tree 48.7 in 13.8 out 17.9}
+  SS {clk_func 243.1 pclk_func 139.3 clk_shift 234.4 pclk_shift 139.3 clk_tree 72.6 pclk_tree 72.9
+      in_shortest 22.4 in_longest 34.5 out_shortest 33.6 out_longest 36.6}
+  TT {clk_func 186.4 pclk_func 105.7 clk_shift 180.4 pclk_shift 105.7 clk_tree 57.2 pclk_tree 57.4
+      in_shortest 16.1 in_longest 24.1 out_shortest 23.3 out_longest 25.6}
+  FF {clk_func 153.0 pclk_func 86.3 clk_shift 148.7 pclk_shift 86.3 clk_tree 48.5 pclk_tree 48.7
+      in_shortest 12.3 in_longest 18.1 out_shortest 17.4 out_longest 19.1}
 }
 
 # Instances' own budgets from their mean register arrival, in ps: input and
@@ -38,16 +42,18 @@ proc iqc_pair_row {} {
 }
 
 # Budgets at the pair's ports for one interface, clock and mode:
-#   input   max = own + L + C - B_in    min = L + C - B_in
-#   output  max = own - L - C - B_out   min = -(L + C + B_out)
-# Minima and maxima round towards the harder side, and an output maximum
-# below 1 ps is raised to 1 ps, the least that sign-off takes.
+#   input   max = own + L + C - B_in_shortest    min = L + C - B_in_longest
+#   output  max = own - L - C - B_out_shortest   min = -(L + C + B_out_longest)
+# Each check takes the port path that makes it hardest, so that no port is
+# held to a kinder check than the instance's own. Every figure rounds towards
+# the harder side, and an output maximum below 1 ps is raised to 1 ps, the
+# least that sign-off takes.
 #
 # The flow times both corners in one session under one row. It takes the slow
 # row with the fast row's output minima, which are the kindest minima of each
 # direction, so that the flow repairs no port hold that sign-off, a corner at a
 # time under its own row, would not see. The slow row's output minima would
-# ask the fast corner for 134 ps of delay on every output.
+# ask the fast corner for 132 ps of delay on every output.
 proc iqc_pair_budget {row mode interface clock} {
   if {$row eq "flow"} {
     set budget [iqc_pair_budget SS $mode $interface $clock]
@@ -57,11 +63,9 @@ proc iqc_pair_budget {row mode interface clock} {
   set terms [dict get $::iqc_pair_terms $row]
   set own [dict get $::iqc_pair_own $mode $interface]
   set late [expr {[dict get $terms ${clock}_$mode] + [dict get $terms ${clock}_tree]}]
-  set in [dict get $terms in]
-  set out [dict get $terms out]
   return [dict create \
-    input_max [expr {int(ceil($own + $late - $in))}] \
-    input_min [expr {int(floor($late - $in))}] \
-    output_max [expr {max(1, int(ceil($own - $late - $out)))}] \
-    output_min [expr {int(ceil(-($late + $out)))}]]
+    input_max [expr {int(ceil($own + $late - [dict get $terms in_shortest]))}] \
+    input_min [expr {int(floor($late - [dict get $terms in_longest]))}] \
+    output_max [expr {max(1, int(ceil($own - $late - [dict get $terms out_shortest])))}] \
+    output_min [expr {int(floor(-($late + [dict get $terms out_longest])))}]]
 }

@@ -278,6 +278,9 @@ from the instance pin to the pair output:
    input   max = own + L + C - B_in     min = L + C - B_in
    output  max = own - L - C - B_out    min = -(L + C + B_out)
 
+Each maximum takes the shortest port path of its direction and each minimum
+the longest, so that no port is held to a kinder check than the instance's own.
+
 L comes from ``make pair-insertion`` and C, B_in and B_out from ``make
 pair-terms``. They stand in one row per corner in
 constraints/iqc_pair_budgets.tcl, and ``SIGNOFF_ROLE`` picks the row of the

@@ -432,55 +432,74 @@ from a pair input to the instance pin, which starts after the pair's own
 input driver, because that driver matches the one that the instance's budget
 assumes. ``B_out`` is the path from the instance pin to the pair output with
 its load. With ``own`` the instance's own budget from its mean register
-arrival (every minimum 0), the pair's budgets that leave each instance
-exactly its own budget at that corner are
+arrival (every minimum 0), a port whose path is ``B`` leaves the instance
+exactly its own budget when
 
 .. code-block:: text
 
    input   max = own + L + C - B_in     min = L + C - B_in
    output  max = own - L - C - B_out    min = -(L + C + B_out)
 
-Each term is measured at SS, TT and FF (``make pair-insertion`` for ``L`` in
-both modes, ``make pair-terms`` for ``C`` and ``B``), each figure is rounded
-towards the harder side, and an output maximum under 1 ps is raised to 1 ps,
-the least that sign-off takes. The terms stand in one table a corner, which
-both pair SDCs read. Sign-off picks the row by ``SIGNOFF_ROLE`` and the flat
-timing script by its corner, and a role or corner without a row is an error.
-The flow times both corners in one session and takes the slow row with the
-fast row's output minima, the kindest minima of each direction, so that it
-repairs no port hold that sign-off would not see. No corner of sign-off is
-held to a kinder hold budget than the instance's own.
-``B`` is the mean over the ports, so a port whose path is shorter than the
-mean is held to a budget kinder by the difference (the spread is printed by
-``make pair-terms``).
+The port paths differ from port to port, while one budget serves every port
+of an interface. At a port whose path is longer than the ``B`` in its budget,
+an input arrives later at the instance pin than the budget assumes and an
+output leaves less time after the pin, so setup becomes harder and hold
+easier by the difference. A shorter path makes setup easier and hold harder.
+Each maximum therefore takes the shortest path of its direction and each
+minimum the longest:
 
-.. list-table:: Measured terms, ps (run 08)
+.. code-block:: text
+
+   input   max = own + L + C - B_in,short     min = L + C - B_in,long
+   output  max = own - L - C - B_out,short    min = -(L + C + B_out,long)
+
+Every port is then held to a check at least as hard as the instance's own,
+and harder by up to the spread of its direction, which at SS is 12.1 ps on
+the inputs and 3.0 ps on the outputs. The paths are measured late, and a hold
+check sees them early, which makes hold a few percent of ``B`` harder again.
+
+Each term is measured at SS, TT and FF (``make pair-insertion`` for ``L`` in
+both modes, ``make pair-terms`` for ``C`` and the port paths). The port paths
+are measured in functional mode over the data, chained and APB ports. The
+APB inputs ``penable`` and ``pprot`` are never read by the instance, so they
+have no path and are listed apart, and the scan ports carry a constant in
+functional mode, so their shift budgets take the paths of the other ports.
+Each figure is rounded towards the harder side, and an output maximum under
+1 ps is raised to 1 ps, the least that sign-off takes. The terms stand in one
+table a corner, which both pair SDCs read. Sign-off picks the row by
+``SIGNOFF_ROLE`` and the flat timing script by its corner, and a role or
+corner without a row is an error. The flow times both corners in one session
+and takes the slow row with the fast row's output minima, the kindest minima
+of each direction, so that it repairs no port hold that sign-off would not
+see.
+
+.. list-table:: Measured terms, ps
    :header-rows: 1
 
    * - Corner
      - ``L`` of ``clk``, func / shift
      - ``L`` of ``pclk``
      - ``C``
-     - ``B_in``
-     - ``B_out``
+     - ``B_in``, short / long
+     - ``B_out``, short / long
    * - SS
      - 243.1 / 234.4
      - 139.3
      - 72.6
-     - 26.2
-     - 34.5
+     - 22.4 / 34.5
+     - 33.6 / 36.6
    * - TT
      - 186.4 / 180.4
      - 105.7
      - 57.2
-     - 18.3
-     - 23.9
+     - 16.1 / 24.1
+     - 23.3 / 25.6
    * - FF
      - 153.0 / 148.7
      - 86.3
      - 48.5
-     - 13.8
-     - 17.9
+     - 12.3 / 18.1
+     - 17.4 / 19.1
 
 .. list-table:: Pair budgets from the pair's clock ports, ps (make pair-budgets)
    :header-rows: 1
@@ -494,26 +513,26 @@ mean is held to a budget kinder by the difference (the spread is printed by
      - ``clk`` ports in, out (shift)
      - ``pclk`` ports in, out (shift)
    * - SS
-     - 289 to 735
-     - 289 to 645
-     - -350 to 95
-     - -350 to 5
-     - 186 to 1986, -246 to 1554
-     - 280 to 4281, -341 to 3659
-     - 186 to 4186, -246 to 3754
+     - 281 to 739
+     - 281 to 649
+     - -353 to 96
+     - -353 to 6
+     - 177 to 1990, -249 to 1555
+     - 272 to 4285, -344 to 3660
+     - 177 to 4190, -249 to 3755
    * - TT
-     - 225 to 671
-     - 225 to 581
-     - -267 to 178
-     - -267 to 88
-     - 144 to 1945, -187 to 1613
-     - 219 to 4220, -261 to 3739
-     - 144 to 4145, -187 to 3813
+     - 219 to 673
+     - 219 to 583
+     - -270 to 179
+     - -270 to 89
+     - 139 to 1947, -189 to 1614
+     - 213 to 4222, -264 to 3740
+     - 139 to 4147, -189 to 3814
    * - FF
-     - 187 to 633
-     - 187 to 543
-     - -219 to 226
-     - -219 to 136
-     - 121 to 1922, -152 to 1648
-     - 183 to 4184, -215 to 3785
-     - 121 to 4122, -152 to 3848
+     - 183 to 635
+     - 183 to 545
+     - -221 to 227
+     - -221 to 137
+     - 116 to 1923, -155 to 1648
+     - 179 to 4185, -217 to 3786
+     - 116 to 4123, -155 to 3848

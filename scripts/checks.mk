@@ -133,7 +133,7 @@ endef
 	check-pin-alignment-negative
 checks-negative: check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
-	check-pin-alignment-negative check-abutment-negative
+	check-pin-alignment-negative check-abutment-negative worst-paths-negative
 
 # Chain 3 cut at its scan input
 check-scan-shift-negative:
@@ -229,3 +229,53 @@ checks-test-negative: checks-test-inputs
 
 # Chained paths of the pair against the views and flat
 include scripts/abutment.mk
+
+# Worst paths of both levels for the run records: the three worst setup paths
+# at SS and hold paths at FF in each mode, a corner and mode a session
+WORST_PATHS_DIR ?= build/worst_paths
+WORST_PATHS_IQC_ODB ?= $(CHECKS_IQC_RELEASE)/6_final.odb
+WORST_PATHS_PAIR_ODB ?= $(CHECKS_PAIR_RESULTS)/6_final.odb
+WORST_PATHS_PAIR_SPEF ?= $(CHECKS_PAIR_RESULTS)/6_final.spef
+WORST_PATHS_VIEWS ?= $(CHECKS_IQC_VIEWS)
+WORST_PATHS_SIGNOFF ?= $(CHECKS_SIGNOFF)
+WORST_PATHS_CORES ?= 1
+WORST_PATHS_TABLES = $(foreach level,iqc iqc_pair,$(foreach mode,func shift,$(foreach corner,SS FF,$(WORST_PATHS_DIR)/$(level)_$(mode)_$(corner).tsv)))
+WORST_PATHS_ENV = $(CHECKS_ENV) WORST_PATHS_MODE=$(word 1,$(subst _, ,$*)) WORST_PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	WORST_PATHS_OUT=$@ WORST_PATHS_VIEWS=$(WORST_PATHS_VIEWS)
+
+$(WORST_PATHS_DIR)/iqc_%.tsv: $(WORST_PATHS_IQC_ODB) scripts/worst_paths.tcl $(CHECKS_SEQUENTIAL) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(WORST_PATHS_ENV) WORST_PATHS_LEVEL=iqc WORST_PATHS_ODB=$(WORST_PATHS_IQC_ODB) \
+		WORST_PATHS_SDC=constraints/iqc_$(word 1,$(subst _, ,$*)).sdc \
+		$(OPENROAD_BATCH) -threads $(WORST_PATHS_CORES) scripts/worst_paths.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
+	@grep '^worst_paths:' $(@:.tsv=.log)
+
+$(WORST_PATHS_DIR)/iqc_pair_%.tsv: $(WORST_PATHS_PAIR_ODB) scripts/worst_paths.tcl $(CHECKS_SEQUENTIAL) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(WORST_PATHS_ENV) WORST_PATHS_LEVEL=iqc_pair WORST_PATHS_ODB=$(WORST_PATHS_PAIR_ODB) WORST_PATHS_SPEF=$(WORST_PATHS_PAIR_SPEF) \
+		WORST_PATHS_SDC=constraints/iqc_pair_$(word 1,$(subst _, ,$*)).sdc \
+		$(OPENROAD_BATCH) -threads $(WORST_PATHS_CORES) scripts/worst_paths.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
+	@grep '^worst_paths:' $(@:.tsv=.log)
+
+.PHONY: worst-paths FORCE
+worst-paths: $(WORST_PATHS_TABLES)
+	python3 scripts/worst_paths.py $(WORST_PATHS_DIR) --signoff $(WORST_PATHS_SIGNOFF) > $(WORST_PATHS_DIR)/worst_paths.rst
+	cat $(WORST_PATHS_DIR)/worst_paths.rst
+
+FORCE:
+
+# The pair read with no constraints, which leaves no path to report
+.PHONY: worst-paths-negative
+worst-paths-negative: $(CHECKS_SEQUENTIAL)
+	$(call expect_failure,$(CHECKS_ENV) WORST_PATHS_LEVEL=iqc_pair WORST_PATHS_MODE=func WORST_PATHS_CORNER=SS \
+		WORST_PATHS_SDC=/dev/null WORST_PATHS_OUT=$(CHECKS_NEGATIVE)/worst_paths.tsv WORST_PATHS_VIEWS=$(WORST_PATHS_VIEWS) \
+		WORST_PATHS_ODB=$(WORST_PATHS_PAIR_ODB) WORST_PATHS_SPEF=$(WORST_PATHS_PAIR_SPEF) \
+		$(OPENROAD_BATCH) -threads 1 scripts/worst_paths.tcl,no setup path)
+	@mkdir -p $(CHECKS_NEGATIVE)/worst_paths
+	cp $(WORST_PATHS_DIR)/*.tsv $(CHECKS_NEGATIVE)/worst_paths/
+	rm $(CHECKS_NEGATIVE)/worst_paths/iqc_shift_FF.tsv
+	$(call expect_failure,python3 scripts/worst_paths.py $(CHECKS_NEGATIVE)/worst_paths,no paths of iqc shift at FF)

@@ -2,7 +2,15 @@
 
 source [file join [file dirname [info script]] .. constraints iqc_pair_budgets.tcl]
 
+# Print every row's port paths, in ps
+puts [format "%-4s %12s %11s %13s %12s" row in_shortest in_longest out_shortest out_longest]
+dict for {row terms} $iqc_pair_terms {
+  puts [format "%-4s %12.1f %11.1f %13.1f %12.1f" $row \
+    [dict get $terms in_shortest] [dict get $terms in_longest] [dict get $terms out_shortest] [dict get $terms out_longest]]
+}
+
 # Print every row's budgets, in ps from the pair's clock port
+puts ""
 puts [format "%-4s %-6s %-10s %-5s %9s %9s %10s %10s" row mode interface clock in_min in_max out_min out_max]
 dict for {row terms} $iqc_pair_terms {
   foreach {mode interface clock directions} {
