@@ -335,6 +335,74 @@ command while a unit is busy, of requests that meet, and of an access during
 or just after a reset is given in the IQC macro interface, Commands and Where
 requests meet.
 
+Spare cells
+-----------
+
+The block carries 39 clusters of spare cells for metal-only fixes. They are
+placed after global placement on a lattice of 21.5 x 23.1 um over the
+standard-cell rows, and a lattice point that falls on an SRAM macro or its
+keep-out is moved to the nearest row. Every point of the rows must lie within
+20 um of a cluster centre, which ``make check-spares`` checks on a 1 um grid.
+The clusters are numbered from 00 row by row, west to east from the
+south-west corner, and the same target draws each number on the spare map
+(``SPARE_MAP_PNG=file.png``).
+
+Every spare cell is named ``spare_NN_TYPE``, with NN the cluster and TYPE
+the cell below. All are LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - TYPE
+     - Cell
+     - Connections
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - Drives the cluster's tie net ``spare_NN_tie``
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_L``, ``INVx2_ASAP7_75t_L``
+     - Inputs on ``spare_NN_tie``, output open
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - Inputs on ``spare_NN_tie``, output open
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - Inputs on ``spare_NN_tie``, output open
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - Inputs on ``spare_NN_tie``, output open
+   * - ``buf``
+     - ``BUFx8_ASAP7_75t_L``
+     - Input on ``spare_NN_tie``, output open
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``CLK`` on the ``clk`` tree, ``D`` on ``spare_NN_tie``, ``SE`` on
+       the ``scan_en`` tree, ``SI`` and ``QN`` on a ``clk`` scan chain
+   * - ``pflop0``, ``pflop1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - Only in the clusters around the APB unit, where ``u_apb`` cells are
+       a quarter or more of the cells within 18 um. ``CLK`` on the ``pclk``
+       tree and ``SI`` and ``QN`` on a ``pclk`` chain, otherwise as
+       ``flop0``
+
+The gates, the tie cells and the tie nets are marked dont_touch in the
+database, so the flow's repair steps neither resize nor remove them. The
+spare flops are not, because the clock tree builder stops on a dont_touch
+sink. They are scan flops like every other register, stitched into the chains
+of their clock by location, so they count in the chain lengths that ``make
+check-scan-shift`` prints.
+
+To use a spare gate, cut its inputs off ``spare_NN_tie`` and connect them and
+its output to the nets of the fix. Inputs that the fix does not use stay on
+the tie net. A spare flop already has its clock and its place on a chain, so
+a fix moves only its ``D`` off the tie net and takes its function from
+``QN``. Note that ``QN`` also drives the next flop's scan input, so the new
+load adds to that link, and shift hold must be checked again. If you make the
+change in an OpenROAD database, clear dont_touch on the tie net and the gate
+first (``setDoNotTouch 0``), because odb refuses to connect or disconnect a
+pin of a dont_touch net.
+
 Timing models
 -------------
 

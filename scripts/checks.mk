@@ -98,7 +98,7 @@ check-pin-alignment:
 		$(OPENROAD_BATCH) scripts/pin_alignment.tcl
 
 # Every check of a level, run to the end, failing if one failed
-CHECKS_IQC = check-scan-shift check-four-state check-vt-mix check-clock-tree check-liberty-timing
+CHECKS_IQC = check-scan-shift check-four-state check-vt-mix check-clock-tree check-liberty-timing check-spares
 CHECKS_PAIR = check-flat-timing check-pin-alignment check-abutment
 
 .PHONY: checks-iqc checks-pair
@@ -133,7 +133,7 @@ endef
 	check-pin-alignment-negative
 checks-negative: check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
-	check-pin-alignment-negative check-abutment-negative worst-paths-negative
+	check-pin-alignment-negative check-abutment-negative worst-paths-negative check-spares-negative
 
 # Chain 3 cut at its scan input
 check-scan-shift-negative:
@@ -279,3 +279,18 @@ worst-paths-negative: $(CHECKS_SEQUENTIAL)
 	cp $(WORST_PATHS_DIR)/*.tsv $(CHECKS_NEGATIVE)/worst_paths/
 	rm $(CHECKS_NEGATIVE)/worst_paths/iqc_shift_FF.tsv
 	$(call expect_failure,python3 scripts/worst_paths.py $(CHECKS_NEGATIVE)/worst_paths,no paths of iqc shift at FF)
+
+# Spare clusters of a placed or later database, and their map when SPARE_MAP_PNG is set
+SPARE_MAP_ODB ?= $(CHECKS_IQC_RELEASE)/6_final.odb
+SPARE_MAP_PNG ?=
+.PHONY: check-spares check-spares-negative
+check-spares:
+	SPARE_ODB=$(SPARE_MAP_ODB) SPARE_PNG=$(if $(SPARE_MAP_PNG),$(abspath $(SPARE_MAP_PNG))) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD_BATCH) scripts/spare_map.tcl
+
+# The floorplan, which holds no spare cell yet, and the checked database with
+# one middle cluster deleted
+check-spares-negative:
+	$(call expect_failure,$(CHECKS_MAKE) check-spares SPARE_MAP_ODB=$(CHECKS_IQC_RESULTS)/2_floorplan.odb SPARE_MAP_PNG=,no spare cell)
+	PLACED_ODB=$(SPARE_MAP_ODB) BAD_ODB=$(CHECKS_NEGATIVE)/spare_dropped.odb $(OPENROAD_BATCH) tests/faults/drop_spare_cluster.tcl
+	$(call expect_failure,$(CHECKS_MAKE) check-spares SPARE_MAP_ODB=$(CHECKS_NEGATIVE)/spare_dropped.odb SPARE_MAP_PNG=,furthest .* against 20.0 um)

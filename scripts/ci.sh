@@ -52,6 +52,9 @@ step "iqc early sign-off on the placed database" signoff_step "$CI_WORK/iqc_earl
     signoff/iqc.toml --early "$IQC_PLACED/3_place.odb" --out "$CI_WORK/signoff/iqc_early"
 step "iqc floorplan and scan targets" make check-floorplan IQC_WORK="$CI_WORK/iqc"
 step "floorplan check fails on a flipped macro" make check-floorplan-negative IQC_WORK="$CI_WORK/iqc"
+step "spare clusters on the placed database" make check-spares SPARE_MAP_ODB="$IQC_PLACED/3_place.odb"
+step "spare check fails without spares or with a cluster deleted" make check-spares-negative \
+    SPARE_MAP_ODB="$IQC_PLACED/3_place.odb" CHECKS_IQC_RESULTS="$IQC_PLACED" CHECKS_DIR="$CI_WORK/checks"
 
 step "iqc_pair synthesis" make pair-synth PAIR_WORK="$CI_WORK/iqc_pair"
 step "iqc_pair early sign-off on its netlist" signoff_step "$CI_WORK/pair_early.log" \

@@ -95,6 +95,6 @@ IQC_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $
 $(IQC_RESULTS)/1_synth.odb: $(call stamp,$(IQC_FUNC_SDC))
 $(IQC_RESULTS)/2_1_floorplan.odb: $(call stamp,$(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL))
 $(IQC_RESULTS)/2_4_floorplan_pdn.odb: $(call stamp,$(POST_PDN_TCL))
-$(IQC_RESULTS)/3_3_place_gp.odb: $(call stamp,$(POST_GLOBAL_PLACE_TCL))
+$(IQC_RESULTS)/3_3_place_gp.odb: $(call stamp,$(POST_GLOBAL_PLACE_TCL) $(IQC_FLOW)/spares.tcl)
 $(IQC_RESULTS)/3_5_place_dp.odb: $(call stamp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL))
 $(IQC_RESULTS)/4_1_cts.odb: $(call stamp,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(IQC_FLOW_SDC) $(IQC_FUNC_SDC))

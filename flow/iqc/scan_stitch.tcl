@@ -1,5 +1,8 @@
 # Scan chain stitching by location
 
+# Add the spare clusters first, so that their flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 
 # Follow a clock pin back through buffers, inverters and clock gates to its port
