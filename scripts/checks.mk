@@ -130,10 +130,11 @@ endef
 
 .PHONY: checks-negative check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
-	check-pin-alignment-negative
+	check-pin-alignment-negative check-liberty-timing-load-negative
 checks-negative: check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
-	check-pin-alignment-negative check-abutment-negative worst-paths-negative check-spares-negative
+	check-pin-alignment-negative check-abutment-negative worst-paths-negative check-spares-negative \
+	check-liberty-timing-load-negative
 
 # Chain 3 cut at its scan input
 check-scan-shift-negative:
@@ -294,3 +295,10 @@ check-spares-negative:
 	$(call expect_failure,$(CHECKS_MAKE) check-spares SPARE_MAP_ODB=$(CHECKS_IQC_RESULTS)/2_floorplan.odb SPARE_MAP_PNG=,no spare cell)
 	PLACED_ODB=$(SPARE_MAP_ODB) BAD_ODB=$(CHECKS_NEGATIVE)/spare_dropped.odb $(OPENROAD_BATCH) tests/faults/drop_spare_cluster.tcl
 	$(call expect_failure,$(CHECKS_MAKE) check-spares SPARE_MAP_ODB=$(CHECKS_NEGATIVE)/spare_dropped.odb SPARE_MAP_PNG=,furthest .* against 20.0 um)
+
+# A slow view whose south_obs_valid delay steps up by 15 ps above 10 fF, right at 5 fF
+check-liberty-timing-load-negative: $(CHECKS_SEQUENTIAL)
+	@mkdir -p $(CHECKS_NEGATIVE)
+	STEP_LIBERTY=$(IQC_LIBERTY_SS) STEP_OUT=$(CHECKS_NEGATIVE)/iqc_load_step_SS.lib tclsh tests/faults/liberty_load_step.tcl
+	$(call expect_failure,$(CHECKS_MAKE) check-liberty-timing IQC_LIBERTY_SS=$(CHECKS_NEGATIVE)/iqc_load_step_SS.lib \
+		LIBERTY_TIMING_CORNERS=slow CHECKS_WORK=$(CHECKS_NEGATIVE)/load_step,slow 20 fF: clock_to_out_max +1 of +[0-9]+ beyond 10 ps. worst \+1[0-9.]+ ps at south_obs_valid)

@@ -3,6 +3,14 @@
 # The specification's tolerance, in ps
 set tolerance 10.0
 
+# Compare at the specification's load of 5 fF, at the low end of the seam of
+# iqc_pair and at 20 fF, with an ideal clock edge, and at 5 fF with a clock
+# transition of 30 ps at the pin, about what the tree of iqc_pair gives. Setup
+# and hold do not depend on the output load, so they are compared at 5 fF
+# only. Each condition is "load transition", in fF and ps.
+set load 5
+set conditions {{5 0} {1 0} {20 0} {5 30}}
+
 set script [file normalize [info script]]
 set corners {slow SS typical TT fast FF}
 
@@ -38,9 +46,10 @@ proc role {port} {
   return clk
 }
 
-# Write each port's worst setup and hold slack, as "port direction setup hold" lines
-proc write_slacks {file} {
-  set out [open $file w]
+# List the data ports as "pin name direction reached", where reached is 0 for
+# a port that reaches no register, which OpenSTA gives a slack of zero
+proc data_ports {} {
+  set ports {}
   set iterator [[sta::top_instance] pin_iterator]
   while {[$iterator has_next]} {
     set pin [$iterator next]
@@ -48,21 +57,28 @@ proc write_slacks {file} {
     if {[role $name] in {clock skip}} continue
     set direction [sta::pin_direction $pin]
     if {$direction ni {input output}} continue
-
-    # Give a port that reaches no register no slack, where OpenSTA reads zero
     if {$direction eq "input"} {
       set reached [get_fanout -from $pin -endpoints_only -flat]
     } else {
       set reached [get_fanin -to $pin -startpoints_only -flat]
     }
-    if {![llength [lsearch -all -inline -not $reached $pin]]} {
-      puts $out [list $name $direction none none]
-      continue
-    }
-    puts $out [list $name $direction [get_property $pin slack_max] [get_property $pin slack_min]]
+    lappend ports [list $pin $name $direction [llength [lsearch -all -inline -not $reached $pin]]]
   }
   $iterator finish
-  close $out
+  return $ports
+}
+
+# Write each port's worst setup and hold slack under one condition, as
+# "condition port direction setup hold" lines
+proc write_slacks {out condition ports} {
+  foreach port $ports {
+    lassign $port pin name direction reached
+    if {!$reached} {
+      puts $out [list $condition $name $direction none none]
+      continue
+    }
+    puts $out [list $condition $name $direction [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
 }
 
 # Apply the same environment to the flat block and to its view: the
@@ -81,7 +97,7 @@ proc constrain {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set_case_analysis 0 [get_ports scan_in*]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-  set_load 5 [all_outputs]
+  set_load $::load [all_outputs]
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
@@ -128,16 +144,18 @@ if {[info exists ::env(LIBERTY_TIMING_CORNER)]} {
   catch { suppress_message STA 1111 }
   catch { suppress_message STA 1212 }
   if {[catch { read_libraries $tag } message]} { finish $prefix FAIL $message }
+  set annotate {}
   if {$side eq "flat"} {
     if {[catch { read_db [setting LIBERTY_TIMING_ODB] } message]} { finish $prefix FAIL "cannot read the database: $message" }
     if {[info exists ::env(LIBERTY_TIMING_SPEF)] && $::env(LIBERTY_TIMING_SPEF) ne ""} {
       set spef [corner_spef $::env(LIBERTY_TIMING_SPEF) $tag]
       if {![file exists $spef]} { finish $prefix FAIL "missing parasitics $spef" }
-      read_spef $spef
+      set annotate [list read_spef $spef]
     } else {
       source [file join $::env(FLOW_HOME) platforms/asap7/setRC.tcl]
-      estimate_parasitics -placement
+      set annotate {estimate_parasitics -placement}
     }
+    {*}$annotate
   } else {
     # The late view times the latest paths and the early view the earliest
     set view [dict get [setting LIBERTY_TIMING_VIEWS] $corner]
@@ -148,7 +166,21 @@ if {[info exists ::env(LIBERTY_TIMING_CORNER)]} {
     link_design liberty_timing_top
   }
   if {[catch { constrain } message]} { finish $prefix FAIL "cannot constrain: $message" }
-  write_slacks $::env(LIBERTY_TIMING_SLACKS)
+
+  # Write the slacks under each condition. The flat block's parasitics are
+  # annotated again at each load, because OpenSTA keeps a net's reduced
+  # parasitics, with the load that they were reduced with, across set_load.
+  set ports [data_ports]
+  set out [open $::env(LIBERTY_TIMING_SLACKS) w]
+  foreach condition $conditions {
+    lassign $condition output_load transition
+    set_load $output_load [all_outputs]
+    if {[llength $annotate]} { {*}$annotate }
+    set_input_transition $transition [get_ports {clk pclk}]
+    write_slacks $out $condition $ports
+    puts "liberty_timing: ${prefix}slacks at $output_load fF with a clock transition of $transition ps"
+  }
+  close $out
   finish $prefix PASS
 }
 
@@ -241,69 +273,81 @@ proc figure {kind slack period} {
   }
 }
 
-# Compare each port: setup and hold at inputs, clock-to-out at outputs
+# Compare each port at each load: setup and hold at inputs, clock-to-out at outputs
 set failures {}
 foreach {corner tag} $corners {
   set figures {}
   foreach side {flat view} {
     set handle [open [file join $work $corner.$side.slacks]]
     while {[gets $handle line] >= 0} {
-      lassign $line port direction setup hold
-      dict set figures $port $side [list $direction [slack_value $setup] [slack_value $hold]]
+      lassign $line condition port direction setup hold
+      dict set figures $condition $port $side [list $direction [slack_value $setup] [slack_value $hold]]
     }
     close $handle
   }
-  set kinds {setup hold clock_to_out_max clock_to_out_min}
-  set compared [dict create {*}[concat {*}[lmap kind $kinds { list $kind {} }]]]
-  set unmatched {}
-  set missing {}
-  dict for {port sides} $figures {
-    if {![dict exists $sides flat] || ![dict exists $sides view]} {
-      lappend missing $port
+  foreach condition $conditions {
+    lassign $condition output_load transition
+    set label "$corner $output_load fF"
+    if {$transition != 0} { append label " clock $transition ps" }
+    if {![dict exists $figures $condition]} {
+      puts "liberty_timing: $label: no slacks"
+      lappend failures $label
       continue
     }
-    lassign [dict get $sides flat] direction flat_setup flat_hold
-    lassign [dict get $sides view] - view_setup view_hold
-    set period [dict get $periods [role $port]]
-    set port_kinds [expr {$direction eq "output" ? {clock_to_out_max clock_to_out_min} : {setup hold}}]
-    foreach kind $port_kinds flat [list $flat_setup $flat_hold] view [list $view_setup $view_hold] {
-      if {$flat eq "none" && $view eq "none"} continue
-      if {$flat eq "none" || $view eq "none"} {
-        lappend unmatched "$port $kind: constrained on one side only"
+    set kinds {clock_to_out_max clock_to_out_min}
+    if {$output_load == $load} { set kinds [concat {setup hold} $kinds] }
+    set compared [dict create {*}[concat {*}[lmap kind $kinds { list $kind {} }]]]
+    set unmatched {}
+    set missing {}
+    dict for {port sides} [dict get $figures $condition] {
+      if {![dict exists $sides flat] || ![dict exists $sides view]} {
+        lappend missing $port
         continue
       }
-      set flat_figure [figure $kind $flat $period]
-      set view_figure [figure $kind $view $period]
-      dict lappend compared $kind [list [expr {$view_figure - $flat_figure}] $port $flat_figure $view_figure]
+      lassign [dict get $sides flat] direction flat_setup flat_hold
+      lassign [dict get $sides view] - view_setup view_hold
+      set period [dict get $periods [role $port]]
+      set port_kinds [expr {$direction eq "output" ? {clock_to_out_max clock_to_out_min} : {setup hold}}]
+      foreach kind $port_kinds flat [list $flat_setup $flat_hold] view [list $view_setup $view_hold] {
+        if {$kind ni $kinds} continue
+        if {$flat eq "none" && $view eq "none"} continue
+        if {$flat eq "none" || $view eq "none"} {
+          lappend unmatched "$port $kind: constrained on one side only"
+          continue
+        }
+        set flat_figure [figure $kind $flat $period]
+        set view_figure [figure $kind $view $period]
+        dict lappend compared $kind [list [expr {$view_figure - $flat_figure}] $port $flat_figure $view_figure]
+      }
     }
-  }
 
-  # Report each kind by its count beyond the tolerance and its largest differences
-  set beyond 0
-  foreach kind $kinds {
-    set entries [lsort -real -decreasing -index 0 [lmap entry [dict get $compared $kind] { linsert $entry 0 [expr {abs([lindex $entry 0])}] }]]
-    if {![llength $entries]} {
-      puts "liberty_timing: $corner: $kind: no port compared"
-      incr beyond
-      continue
+    # Report each kind by its count beyond the tolerance and its largest differences
+    set beyond 0
+    foreach kind $kinds {
+      set entries [lsort -real -decreasing -index 0 [lmap entry [dict get $compared $kind] { linsert $entry 0 [expr {abs([lindex $entry 0])}] }]]
+      if {![llength $entries]} {
+        puts "liberty_timing: $label: $kind: no port compared"
+        incr beyond
+        continue
+      }
+      set over [lmap entry $entries { expr {[lindex $entry 0] > $tolerance ? $entry : [continue]} }]
+      lassign [lindex $entries 0] - difference port flat_figure view_figure
+      puts [format "liberty_timing: %s: %-16s %3d of %3d beyond %.0f ps, worst %+.1f ps at %s (flat %.1f ps, view %.1f ps)" \
+        $label $kind [llength $over] [llength $entries] $tolerance $difference $port $flat_figure $view_figure]
+      foreach entry [lrange $over 1 3] {
+        lassign $entry - difference port flat_figure view_figure
+        puts [format "liberty_timing: %s:   %s %s: flat %.1f ps, view %.1f ps" $label $port $kind $flat_figure $view_figure]
+      }
+      incr beyond [llength $over]
     }
-    set over [lmap entry $entries { expr {[lindex $entry 0] > $tolerance ? $entry : [continue]} }]
-    lassign [lindex $entries 0] - difference port flat_figure view_figure
-    puts [format "liberty_timing: %s: %-16s %3d of %3d beyond %.0f ps, worst %+.1f ps at %s (flat %.1f ps, view %.1f ps)" \
-      $corner $kind [llength $over] [llength $entries] $tolerance $difference $port $flat_figure $view_figure]
-    foreach entry [lrange $over 1 3] {
-      lassign $entry - difference port flat_figure view_figure
-      puts [format "liberty_timing: %s:   %s %s: flat %.1f ps, view %.1f ps" $corner $port $kind $flat_figure $view_figure]
+    foreach line [lrange $unmatched 0 4] { puts "liberty_timing: $label:   $line" }
+    foreach port [lrange $missing 0 4] { puts "liberty_timing: $label:   $port only on one side" }
+    if {[llength $unmatched] || [llength $missing]} {
+      puts "liberty_timing: $label: [llength $unmatched] figures constrained on one side only, [llength $missing] ports on one side only"
     }
-    incr beyond [llength $over]
+    if {$beyond || [llength $unmatched] || [llength $missing]} { lappend failures $label }
   }
-  foreach line [lrange $unmatched 0 4] { puts "liberty_timing: $corner:   $line" }
-  foreach port [lrange $missing 0 4] { puts "liberty_timing: $corner:   $port only on one side" }
-  if {[llength $unmatched] || [llength $missing]} {
-    puts "liberty_timing: $corner: [llength $unmatched] figures constrained on one side only, [llength $missing] ports on one side only"
-  }
-  if {$beyond || [llength $unmatched] || [llength $missing]} { lappend failures $corner }
 }
 
 if {[llength $failures]} { finish "" FAIL "views off the flat block at [join $failures {, }]" }
-finish "" PASS "every view within [format %.0f $tolerance] ps of the flat block"
+finish "" PASS "every view within [format %.0f $tolerance] ps of the flat block at [join [lmap condition $conditions { format "%s fF %s ps" {*}$condition }] {, }]"

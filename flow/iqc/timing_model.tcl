@@ -1,27 +1,10 @@
-# Late and early timing models of a block, from the model that
-# write_timing_model wrote
-#
-# write_timing_model gives each output one clock-to-output table over the load,
-# taken from the latest path to the port and computed with the load lumped at
-# the output buffer, while the pin's capacitance holds the wire to the port. A
-# user that adds its own load to that capacitance and looks the table up there
-# counts the wire twice and leaves out its resistance: 6 to 15 ps late on this
-# block, the most at the slow corner. Hold at the level above also needs the
-# earliest path, which can be tens of ps shorter than the latest.
-#
-# This procedure therefore writes two models from the one written:
-#   late   each clock-to-output delay table (rise and fall) moved so that, looked
-#          up as a user does at the specification's output load, it gives the
-#          latest arrival at the port in the loaded design, wire included
-#   early  the same, to the earliest arrival
-# The tables keep their shape over the load, and the transition tables and the
-# setup and hold arcs are copied as they stand (write_timing_model already
-# takes the early clock for setup and the late clock for hold). A level above
-# reads the late model with read_liberty -max and the early one with -min.
-#
-# The session must hold the block at one corner, with the constraints that the
-# model was written under. Output delays and clock uncertainty are set to zero
-# here, so that each port's slacks give its arrivals.
+# Late and early timing models of a block
+
+# Transitions of the clock at its pin in ps, and external loads in fF, at which
+# the models are measured. The loads are closely spaced below 5 fF, where the
+# seam of iqc_pair lies.
+proc timing_model_slews {} { return {0 10 20 40 80} }
+proc timing_model_loads {} { return {0 0.5 1 2 3.5 5 7.5 10 15 20 40 80} }
 
 # Linear interpolation in a one-dimensional table, extrapolated at either end
 proc timing_model_lookup {index values x} {
@@ -80,33 +63,102 @@ proc timing_model_input_slacks {inputs} {
   return $slacks
 }
 
-# model: the file that write_timing_model wrote; late, early: the files to
-# write, with their library names; load: the output load in fF at which the
-# models are matched to the design; derated, underated: the input slacks of
-# timing_model_input_slacks under the derates and without them. The setup and
-# hold arcs of write_timing_model leave the derates out, so each is moved by
-# the slack that the derates take from its input.
-proc write_timing_models {model late late_name early early_name load derated underated} {
+# Copy the parasitics of the nets that reach a port, with the header and name
+# map, so that the port nets can be annotated again in a fraction of a second
+proc timing_model_port_spef {spef output} {
+  set in [open $spef]
+  fconfigure $in -buffersize 1048576
+  set out [open $output w]
+  set inside 0
+  set count 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set inside 1
+      set net [list $line]
+      set port 0
+      continue
+    }
+    if {!$inside} {
+      puts $out $line
+      continue
+    }
+    lappend net $line
+    if {[string match {\*P *} $line]} { set port 1 }
+    if {[string match {\*END*} $line]} {
+      if {$port} {
+        puts $out [join $net \n]
+        incr count
+      }
+      set inside 0
+    }
+  }
+  close $in
+  close $out
+  if {!$count} { error "Timing model: no port net in $spef" }
+  puts "Timing model: $count port nets of $spef in $output"
+}
+
+# Write the late and early models from the model that write_timing_model wrote.
+# model: that file; late, early: the files to write, with their library names;
+# load: the specification's output load in fF, one of timing_model_loads;
+# derated, underated: the input slacks of timing_model_input_slacks under the
+# derates and without them, with an ideal clock edge; annotate: the command
+# that annotates the parasitics, such as read_spef FILE; clocked: the derated
+# input slacks at each of timing_model_slews, as a dict over the transition.
+#
+# write_timing_model gives each clock-to-output arc one table over the load,
+# with an ideal clock edge at the pin, the load lumped at the output buffer and
+# the wire to the port counted twice. A clock that arrives with the slew of a
+# real tree (about 30 ps at the pins of iqc_pair) delays the block's own tree,
+# by 9 ps at SS. Each clock-to-output table (delay and transition, rise and
+# fall) is therefore written again over the clock pin's transition and the
+# load, from the block itself: the latest (late model) or earliest (early
+# model) arrival and transition at the port, indexed at the pin capacitance
+# plus the external load, where a level above looks it up. The session must
+# hold the block at one corner under the constraints that the model was
+# written with, and without the derates, because a level above derates these
+# arcs itself.
+#
+# The setup and hold arcs of write_timing_model leave the derates out, so each
+# is moved by the slack that the derates take from its input. With clocked,
+# each becomes a table over the clock pin's transition, moved by the slack at
+# that transition, because the capture clock is delayed as much as the launch.
+# The checks keep an ideal edge at the data pin, so a slower data edge (about
+# 30 ps at the seam of iqc_pair, 8 ps of setup at SS) is not in them.
+proc write_timing_models {model late late_name early early_name load derated underated {annotate {}} {clocked {}}} {
+  set slews [timing_model_slews]
+  set loads [timing_model_loads]
+  if {[lsearch -exact -real $loads $load] < 0} { error "Timing model: the load $load fF is not among the loads $loads" }
+  if {[dict size $clocked]} {
+    foreach slew $slews {
+      if {![dict exists $clocked $slew]} { error "Timing model: no input slacks with $slew ps at the clock" }
+    }
+  }
   set handle [open $model]
   set lines [split [read $handle] \n]
   close $handle
 
-  # Find each output pin's capacitance and its clock-to-output delay tables:
-  # at the line of each table's values, its pin, clock, table, index and values
+  # Find each output pin's capacitance, its clock-to-output tables and the
+  # setup and hold values, by line number
   set pin ""
   set clock ""
   set arc ""
   set table ""
-  set index {}
   set direction ""
   set tables {}
+  set headers {}
+  set indexes {}
   set constraints {}
+  set constraint_headers {}
   set constraint ""
   set clocks {}
   set capacitances {}
+  set template_line ""
   set number 0
   foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    if {$template_line eq "" && [regexp {^\s*lu_table_template\(} $line]} {
+      set template_line $number
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
       set pin $name
       set arc ""
       set direction ""
@@ -124,28 +176,35 @@ proc write_timing_models {model late late_name early early_name load derated und
     } elseif {[regexp {^(setup|hold)_rising$} $arc -> check] && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
       if {$template ne "scalar"} { error "Timing model: the $check arc of $pin is not scalar" }
       set constraint [list $pin $check $edge]
-    } elseif {[info exists constraint] && $constraint ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\)} $line -> value]} {
+      dict set constraint_headers $number $pin
+    } elseif {$constraint ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\)} $line -> value]} {
       dict set constraints $number [concat $constraint [list $value]]
       set constraint ""
-    } elseif {$arc eq "rising_edge" && [regexp {^\s*(cell_rise|cell_fall)\(} $line -> name]} {
+    } elseif {$arc eq "rising_edge" && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> name]} {
       set table $name
+      set header $number
+      set index_line ""
+      set index {}
     } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> text]} {
       set index [lmap value [split $text ,] { string trim $value }]
+      set index_line $number
     } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> text]} {
       set values [lmap value [split $text ,] { string trim $value }]
-      if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+      if {$index_line eq "" || [llength $index] < 2 || [llength $index] != [llength $values]} {
         error "Timing model: the $table table of $pin is not a one-dimensional table over the load"
       }
       dict set tables $number [list $pin $clock $table $index $values]
+      dict set headers $header $table
+      dict set indexes $index_line $pin
       dict lappend clocks $pin $clock
       set table ""
-      set index {}
     }
     incr number
   }
   if {![dict size $tables]} { error "Timing model: no clock-to-output table in $model" }
+  if {$template_line eq ""} { error "Timing model: no lu_table_template in $model" }
 
-  # Each port's clock, with the output delay and uncertainty set to zero
+  # Give each port its clock, with the output delay and uncertainty set to zero
   set_clock_uncertainty -hold 0 [all_clocks]
   set_clock_uncertainty -setup 0 [all_clocks]
   set ports [dict keys $clocks]
@@ -153,41 +212,86 @@ proc write_timing_models {model late late_name early early_name load derated und
     set clock [lsort -unique [dict get $clocks $port]]
     if {[llength $clock] != 1} { error "Timing model: $port has clock-to-output arcs from [join $clock { and }]" }
     if {![dict exists $capacitances $port]} { error "Timing model: $port has no capacitance" }
+    dict set clocks $port $clock
     set_output_delay 0 -clock [get_clocks $clock] [get_ports $port]
-    set_load $load [get_ports $port]
   }
+  set clock_ports [get_ports [lsort -unique [dict values $clocks]]]
 
-  # The latest and the earliest arrival at each port, rise and fall
-  set arrivals {}
-  foreach port $ports {
-    set object [get_ports $port]
-    set period [get_property [get_clocks [lindex [dict get $clocks $port] 0]] period]
-    foreach {table edge} {cell_rise rise cell_fall fall} {
-      set slack_max [get_property $object slack_max_$edge]
-      set slack_min [get_property $object slack_min_$edge]
-      foreach value [list $slack_max $slack_min] property [list slack_max_$edge slack_min_$edge] {
-        if {![string is double -strict $value] || abs($value) > 1e6} {
-          error "Timing model: no $property at $port"
+  # Measure the latest and earliest arrival and transition at each port, at
+  # each load and clock transition, under the key "port table kind slew". The
+  # parasitics are annotated again after each change of load, because OpenSTA
+  # keeps a net's reduced parasitics, with the load that they were reduced
+  # with, across set_load.
+  set measured {}
+  foreach external $loads {
+    set_load $external [get_ports $ports]
+    if {[llength $annotate]} { uplevel #0 $annotate }
+    foreach slew $slews {
+      set_input_transition $slew $clock_ports
+      foreach port $ports {
+        set object [get_ports $port]
+        set period [get_property [get_clocks [dict get $clocks $port]] period]
+        foreach {delay transition edge} {cell_rise rise_transition rise cell_fall fall_transition fall} {
+          foreach property [list slack_max_$edge slack_min_$edge slew_max_$edge slew_min_$edge] {
+            set value [get_property $object $property]
+            if {![string is double -strict $value] || abs($value) > 1e6} {
+              error "Timing model: no $property at $port with $slew ps at the clock and $external fF"
+            }
+            set $property $value
+          }
+          dict lappend measured [list $port $delay late $slew] [expr {$period - [set slack_max_$edge]}]
+          dict lappend measured [list $port $delay early $slew] [set slack_min_$edge]
+          dict lappend measured [list $port $transition late $slew] [set slew_max_$edge]
+          dict lappend measured [list $port $transition early $slew] [set slew_min_$edge]
         }
       }
-      dict set arrivals $port $table late [expr {$period - $slack_max}]
-      dict set arrivals $port $table early $slack_min
+    }
+  }
+  set_input_transition 0 $clock_ports
+
+  # Refuse a delay that falls as the load grows
+  dict for {key values} $measured {
+    lassign $key port table kind slew
+    if {![string match cell_* $table]} continue
+    foreach before [lrange $values 0 end-1] after [lrange $values 1 end] {
+      if {$after < $before - 0.01} {
+        error "Timing model: the $kind $table of $port at $slew ps falls from $before to $after ps as the load grows"
+      }
     }
   }
 
-  # Write both models, each table moved to its arrival at the user's lookup
+  # Write both models. Each table gets its own load index, the pin capacitance
+  # plus each load, under a template with as many points.
+  set template_text [list \
+    "  lu_table_template(clock_output) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");" \
+    "    index_2(\"[join [lmap value $loads { format %.5f $value }] {, }]\");" \
+    "  \}"]
+  if {[dict size $clocked]} {
+    lappend template_text \
+      "  lu_table_template(clock_constraint) \{" \
+      "    variable_1 : related_pin_transition;" \
+      "    index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");" \
+      "  \}"
+  }
+  set at [lsearch -exact -real $loads $load]
   foreach {kind file name} [list late $late $late_name early $early $early_name] {
     set out [open $file w]
     set number 0
     set moved 0
-    set largest 0.0
+    set largest_delay 0.0
+    set largest_transition 0.0
     set derated_arcs 0
     set largest_derate 0.0
+    set largest_clocked 0.0
     set untimed {}
     foreach line $lines {
       if {$number == 0 && ![regsub {^library\s*\(\s*[^)]+\)} $line "library ($name)" line]} {
         error "Timing model: $model does not open with a library group"
       }
+      if {$number == $template_line} { puts $out [join $template_text \n] }
       if {[dict exists $constraints $number]} {
         lassign [dict get $constraints $number] port check edge value
         set property [expr {$check eq "setup" ? "slack_max_$edge" : "slack_min_$edge"}]
@@ -205,27 +309,61 @@ proc write_timing_models {model late late_name early early_name load derated und
         }
         if {abs($derate) > abs($largest_derate)} { set largest_derate $derate }
         regexp {^(\s*)} $line -> indent
-        set line "${indent}values(\"[format %.5f [expr {$value + $derate}]]\");"
+        if {[dict size $clocked]} {
+          set row {}
+          foreach slew $slews {
+            set after [dict get $clocked $slew $port $property]
+            if {($before eq "") != ($after eq "")} { error "Timing model: $property at $port with $slew ps at the clock is timed on one side only" }
+            set moved_by [expr {$before eq "" ? 0.0 : $before - $after}]
+            if {abs($moved_by - $derate) > abs($largest_clocked)} { set largest_clocked [expr {$moved_by - $derate}] }
+            lappend row [format %.5f [expr {$value + $moved_by}]]
+          }
+          set line "${indent}index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
+          append line "${indent}values(\"[join $row {, }]\");"
+        } else {
+          set line "${indent}values(\"[format %.5f [expr {$value + $derate}]]\");"
+        }
         incr derated_arcs
+      }
+      if {[dict size $clocked] && [dict exists $constraint_headers $number]} {
+        set line [regsub {\(scalar\)} $line (clock_constraint)]
+      }
+      if {[dict exists $headers $number]} {
+        set line [regsub {\(\w+\)} $line (clock_output)]
+      }
+      if {[dict exists $indexes $number]} {
+        set capacitance [dict get $capacitances [dict get $indexes $number]]
+        regexp {^(\s*)} $line -> indent
+        set line "${indent}index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
+        append line "${indent}index_2(\"[join [lmap value $loads { format %.5f [expr {$capacitance + $value}] }] {, }]\");"
       }
       if {[dict exists $tables $number]} {
         lassign [dict get $tables $number] port clock table index values
+        set written [lmap slew $slews { dict get $measured [list $port $table $kind $slew] }]
         set lookup [expr {[dict get $capacitances $port] + $load}]
-        set shift [expr {[dict get $arrivals $port $table $kind] - [timing_model_lookup $index $values $lookup]}]
-        if {abs($shift) > abs($largest)} { set largest $shift }
+        set change [expr {[lindex $written 0 $at] - [timing_model_lookup $index $values $lookup]}]
+        set largest [expr {[string match cell_* $table] ? "largest_delay" : "largest_transition"}]
+        if {abs($change) > abs([set $largest])} { set $largest $change }
         regexp {^(\s*)} $line -> indent
-        set line "${indent}values(\"[join [lmap value $values { format %.5f [expr {$value + $shift}] }] {, }]\");"
+        set rows [lmap row $written { format {"%s"} [join [lmap value $row { format %.5f $value }] {, }] }]
+        set line "${indent}values([join $rows ", \\\n$indent       "]);"
         incr moved
       }
       puts $out $line
       incr number
     }
     close $out
-    if {$moved != [dict size $tables]} { error "Timing model: moved $moved of [dict size $tables] tables" }
+    if {$moved != [dict size $tables]} { error "Timing model: wrote $moved of [dict size $tables] tables" }
     if {$derated_arcs != [dict size $constraints]} { error "Timing model: derated $derated_arcs of [dict size $constraints] checks" }
-    puts [format "Timing model: %s, %d clock-to-output tables at %d ports, moved by up to %+.1f ps" \
-      $file $moved [llength $ports] $largest]
+    puts [format "Timing model: %s, %d clock-to-output tables at %d ports, measured at clock transitions of %s ps and loads of %s fF" \
+      $file $moved [llength $ports] [join $slews {, }] [join $loads {, }]]
+    puts [format "Timing model: %s, at %s ps and %s fF the delay moved by up to %+.1f ps and the transition by up to %+.1f ps" \
+      $file [lindex $slews 0] $load $largest_delay $largest_transition]
     puts [format "Timing model: %s, %d setup and hold arcs derated by up to %+.1f ps" $file $derated_arcs $largest_derate]
+    if {[dict size $clocked]} {
+      puts [format "Timing model: %s, the setup and hold arcs over clock transitions of %s ps, moved from an ideal clock by up to %+.1f ps" \
+        $file [join $slews {, }] $largest_clocked]
+    }
     if {[llength $untimed]} {
       puts "Timing model: $file, [llength $untimed] arcs left as written, untimed in the block: [join [lsort -unique $untimed] {, }]"
     }

@@ -93,8 +93,9 @@ set model $views/iqc_${corner}_model.lib
 write_timing_model -library_name iqc_$corner -cell_name iqc $model
 
 # Measure the derates' share of each input's checks in a session of the block
-# alone, with each input launched at its clocks' ideal edge. An input delay with
-# a reference pin cannot be replaced, so this one reads the constraints with
+# alone, with each input launched at its clocks' ideal edge, and the checks'
+# shift with the clock's transition at the pin. An input delay with a
+# reference pin cannot be replaced, so this one reads the constraints with
 # their input delays left out.
 source [file join [file dirname [info script]] timing_model.tcl]
 set inputs [timing_model_constrained_inputs $model]
@@ -125,11 +126,17 @@ puts $probe {
   unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  set derated [timing_model_input_slacks $inputs]
+  set clock_ports [get_ports [lsort -unique [concat {*}[dict values $inputs]]]]
+  set clocked {}
+  foreach slew [timing_model_slews] {
+    set_input_transition $slew $clock_ports
+    dict set clocked $slew [timing_model_input_slacks $inputs]
+  }
+  set_input_transition 0 $clock_ports
   unset_timing_derate
   set underated [timing_model_input_slacks $inputs]
   set out [open $output w]
-  puts $out [list set derated $derated]
+  puts $out [list set clocked $clocked]
   puts $out [list set underated $underated]
   close $out
 }
@@ -137,11 +144,15 @@ close $probe
 exec openroad -no_init -no_splash -exit -threads 1 $slacks.run >@ stdout 2>@ stderr
 source $slacks
 file delete $slacks $slacks.run
+set derated [dict get $clocked [lindex [timing_model_slews] 0]]
 
-# The late and early models matched to the design at the specification's
-# output load of 5 fF
+# Write the late and early models, their clock-to-output tables measured in
+# the block over the clock's transition at the pin and the load, with the port
+# nets' parasitics annotated again at each load
+set port_spef [file join $views iqc_${corner}_ports.spef]
+timing_model_port_spef $spef $port_spef
 unset_timing_derate
 write_timing_models $model $views/iqc_$corner.lib iqc_$corner $views/iqc_${corner}_early.lib iqc_${corner}_early 5.0 \
-  $derated $underated
-file delete $model
+  $derated $underated [list read_spef $port_spef] $clocked
+file delete $model $port_spef
 puts "Views: iqc_$corner.lib, iqc_${corner}_early.lib"
