@@ -56,9 +56,32 @@ IQC_ECO_RESULTS = $(IQC_WORK)/results/asap7/iqc/eco
 .PHONY: eco
 eco: finish $(IQC_ECO_RESULTS)/6_final.gds
 
-$(IQC_ECO_RESULTS)/6_final.gds: $(IQC_RESULTS)/6_final.odb $(call stamp,flow/iqc/eco.tcl)
+$(IQC_ECO_RESULTS)/6_final.gds: $(IQC_RESULTS)/6_final.odb $(call stamp,flow/iqc/eco.tcl flow/iqc/vt_swap.tcl)
 	$(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/eco.tcl ECO_SOURCE=$(abspath $(IQC_RESULTS)) RUN_LOG_NAME_STEM=6_eco
 	$(IQC_ECO) do-6_report do-gds
+
+# Power of a routed database on the bench's workload, standard cells and macros
+# apart at TT and SS. The activity comes from a gate-level run of the netlist,
+# and it serves every database of that netlist, Vt swaps included.
+POWER_WORK ?= build/power
+POWER_NETLIST ?= $(IQC_ECO_RESULTS)/6_final.v
+POWER_ODB ?= $(IQC_ECO_RESULTS)/6_final.odb
+POWER_SPEF ?= $(IQC_ECO_RESULTS)/6_final.spef
+POWER_SPLIT = POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_VCD=$(POWER_WORK)/workload.vcd \
+	POWER_SDC=constraints/iqc_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	timeout 3600 openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/power_split.tcl
+.PHONY: power-activity power-split power-split-negative
+power-activity: $(POWER_WORK)/workload.vcd
+
+$(POWER_WORK)/workload.vcd: $(POWER_NETLIST) scripts/workload_activity.sh scripts/workload_dump.sv
+	JOBS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/workload_activity.sh $(POWER_NETLIST) $(POWER_WORK)
+
+power-split: $(POWER_WORK)/workload.vcd
+	$(POWER_SPLIT)
+
+# The split must fail on the dump read at the testbench's scope, where only the ports match
+power-split-negative: $(POWER_WORK)/workload.vcd
+	$(call expect_failure,POWER_SCOPE=iqc_tb $(POWER_SPLIT),only [0-9.]+% of pins annotated)
 
 # Hand-off views of the routed block: abstract, netlist, parasitics, pin order
 # and constraints, then a timing model at each corner in a session of its own
