@@ -83,7 +83,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Repair margins at both corners, for the gap to sign-off's extraction
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
-export ECO_HOLD_MARGIN = 16
+export ECO_HOLD_MARGIN = 10
 
 # Drop analysis needs resistance on the strap layers
 export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/strap_rc.tcl

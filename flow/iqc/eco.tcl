@@ -16,13 +16,29 @@ write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 
-# Report the routed block's slack and electrical misses
+# Report the block's slack and electrical misses
 proc report_state {label} {
   puts [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew misses" $label \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
 }
 report_state start
+set start_slack [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Give the resizer global-route parasitics, then put the extraction back on
+# every net, so that it estimates only the nets that it changes, from their
+# incremental global routes. Without an estimate source (EST-0027) it keeps the
+# extraction of a net that a hold buffer splits, and the driver then still
+# carries the wire to the loads behind the buffer: scan links off such drivers
+# lost up to 15 ps of hold to the routed extraction.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+set repair_slack [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+if {$repair_slack ne $start_slack} { error "ECO: the repair's view ($repair_slack) is not the extraction's ($start_slack)" }
+report_state extracted
 
 # Record each net's pins with their cells, sizes and places, and each cell's
 # master and placement status
@@ -81,21 +97,20 @@ foreach name [dict keys $drivers] {
   puts [format "ECO: %s %s upsized to %s and moved %.1f um to its %d sinks" $name $master [dict get $upsize $master] \
     [ord::dbu_to_microns [expr {abs($sum_x / $loads - $old_x) + abs($sum_y / $loads - $old_y)}]] $loads]
 }
+report_state moved
 
-# Repair slew, then setup and hold, at both corners. Hold is repaired to a
-# larger margin than in the flow, because these parasitics come from global
-# routes: SRAM write data pins lost 10 ps of hold from them to sign-off's
-# extraction on the stacking-grid outline. Setup repair only sizes,
+# Repair slew, then setup and hold, at both corners. Setup repair only sizes,
 # swaps pins and Vt and removes buffers: rebuffering builds its trees from the
 # global routes, and in a clean rebuild it stopped on a net whose global route
 # reached one of its four loads (RSZ-0074), with a fresh global route too.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# The hold margin covers the gap from the global-route estimate of the changed
+# nets to the routed extraction. With 10 ps, the endpoints left within 20 ps of
+# hold lost at most 6.8 ps after routing (an SRAM write data pin behind new hold
+# buffers) and 1.2 ps at the first percentile.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap,vt_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 report_state repaired
 
 # Legalize the new and resized cells only: every other cell is locked while
@@ -112,27 +127,57 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+report_state placed
 
-# Count the nets whose pins changed, moved or were resized, then take the
-# detailed wires off every signal net and route the block again from its
-# guides. Routed over kept wires, the router reads thousands of untouched nets
-# as broken (pin not visited) and stops.
-set changed 0
+# Count the nets whose pins were added, removed, moved or resized, then take
+# the detailed wires off every signal net, the clock nets included, and route
+# the block again from its guides. The router does not take kept wires as they
+# are: with only the changed nets unrouted, and with guides on those nets only,
+# it still found about 500,000 violations a third of the way through its first
+# pass, read about 6,500 untouched nets as broken (pin not visited) and crashed.
+set changed {}
 dict for {name list} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} { incr changed }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} { lappend changed $name }
 }
 set added [llength [lmap inst [$block getInsts] { expr {[dict exists $cells_before [$inst getName]] ? [continue] : 1} }]]
-puts "ECO: $added cells added, $changed nets changed"
+puts "ECO: $added cells added, [llength $changed] nets changed"
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental
 
-# Route, fill the rows and connect the supplies of the new cells
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+# Route the block. The router can stop on a pin without an access point
+# (DRT-1231) on a net that still has a wire. Take that net's wire off too and
+# route again, and stop when the named nets have no wire left to take off.
+proc route_block {attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+        -droute_end_iter 64 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set wired {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} { error "ECO: no cell for pin $pin without access" }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { dict set wired [$net getName] $net }
+    }
+    if {![dict size $wired]} { error "ECO: detailed route failed: $message" }
+    puts "ECO: route attempt $attempt stopped on pins without access, taking the wires off [join [dict keys $wired] {, }]"
+    dict for {name net} $wired { odb::dbWire_destroy [$net getWire] }
+  }
+  error "ECO: detailed route still stops after $attempts attempts"
+}
+route_block 3
 if {![design_is_routed]} { error "ECO: nets are left unrouted" }
+
+# Fill the rows and connect the supplies of the new cells
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
@@ -147,3 +192,6 @@ write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 report_state routed
+
+# Swap cells with slack to spare to a higher threshold, keeping every wire
+source [file join [file dirname [info script]] vt_swap.tcl]
