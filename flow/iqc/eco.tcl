@@ -97,6 +97,14 @@ foreach name [dict keys $drivers] {
   puts [format "ECO: %s %s upsized to %s and moved %.1f um to its %d sinks" $name $master [dict get $upsize $master] \
     [ord::dbu_to_microns [expr {abs($sum_x / $loads - $old_x) + abs($sum_y / $loads - $old_y)}]] $loads]
 }
+
+# The resizer stops on nets changed outside it (EST-0104), so estimate again
+# and put the extraction back. A moved buffer's nets keep their extraction
+# from before the move until the routed one judges them.
+if {[llength $moved]} {
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+}
 report_state moved
 
 # Repair slew, then setup and hold, at both corners. Setup repair only sizes,
