@@ -23,22 +23,6 @@ proc report_state {label} {
     [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
 }
 report_state start
-set start_slack [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-
-# Give the resizer global-route parasitics, then put the extraction back on
-# every net, so that it estimates only the nets that it changes, from their
-# incremental global routes. Without an estimate source (EST-0027) it keeps the
-# extraction of a net that a hold buffer splits, and the driver then still
-# carries the wire to the loads behind the buffer: scan links off such drivers
-# lost up to 15 ps of hold to the routed extraction.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-set repair_slack [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-if {$repair_slack ne $start_slack} { error "ECO: the repair's view ($repair_slack) is not the extraction's ($start_slack)" }
-report_state extracted
 
 # Record each net's pins with their cells, sizes and places, and each cell's
 # master and placement status
@@ -98,14 +82,37 @@ foreach name [dict keys $drivers] {
     [ord::dbu_to_microns [expr {abs($sum_x / $loads - $old_x) + abs($sum_y / $loads - $old_y)}]] $loads]
 }
 
-# The resizer stops on nets changed outside it (EST-0104), so estimate again
-# and put the extraction back. A moved buffer's nets keep their extraction
-# from before the move until the routed one judges them.
-if {[llength $moved]} {
-  estimate_parasitics -global_routing
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-}
 report_state moved
+set start_slack [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Give the resizer global-route parasitics, then put the extraction back on
+# every net, so that it estimates only the nets that it changes, from their
+# incremental global routes. Without an estimate source (EST-0027) it keeps the
+# extraction of a net that a hold buffer splits, and the driver then still
+# carries the wire to the loads behind the buffer: scan links off such drivers
+# lost up to 15 ps of hold to the routed extraction.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Reconnect the moved clock buffers, so that the global router routes their
+# nets again. Moved once the resizer is watching, they stop its first repair
+# with EST-0104 (inconsistent parasitics state), so they move ahead of it and
+# keep their extraction from before the move until the routed one judges them.
+foreach name $moved {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+set repair_slack [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+if {$repair_slack ne $start_slack} { error "ECO: the repair's view ($repair_slack) is not the extraction's ($start_slack)" }
+report_state extracted
+
 
 # Repair slew, then setup and hold, at both corners. Setup repair only sizes,
 # swaps pins and Vt and removes buffers: rebuffering builds its trees from the
