@@ -425,28 +425,28 @@ variation to them, as to any cell. They contain no driving cell, because the mod
 it into every arc, the clock pin's too, and your timing adds your own driver.
 The scan controls were left free, so the models keep the shift arcs.
 
-The clock-to-output tables are matched to flat timing of the block at the
-specification's load of 5 fF, with ``BUFx2_ASAP7_75t_L`` on the inputs.
-``make check-liberty-timing`` compares setup and hold at every functional
-input and clock-to-output at every functional output with the flat block,
-both under 5% derates. The models are within 7.4 ps of it at every
-corner (limit 10 ps). ``make check-abutment`` times the 155 chained paths of
-the pair against the models and flat, and lists the models' clock-to-output
-at the load that the seam presents. Its figures are in run 09.
+The clock-to-output tables were measured in the block over the transition
+at the clock pin (0 to 80 ps) and the load (the pin capacitance plus 0 to
+80 fF). The setup tables were measured over the transitions at the clock pin
+and at the data pin (0 to 80 ps each), and the hold tables over the
+transition at the clock pin with an ideal data edge. ``make
+check-liberty-timing`` compares setup and hold at every functional input and
+clock-to-output at every functional output with the flat block, both under
+5% derates and with ``BUFx2_ASAP7_75t_L`` on the inputs, at 1, 5 and 20 fF
+and with a 30 ps clock edge (limit 10 ps). ``make check-abutment`` times the
+155 chained paths of the pair against the models and flat, and lists the
+models' clock-to-output at the load that the seam presents. The figures of
+both are in the latest run record.
 
 The models have these known limits:
 
-* Clock-to-output is matched at 5 fF only. At other loads the tables keep
-  the slope of the model that OpenSTA writes, which lumps the load at the
-  output buffer. At the seam of the pair (0.7 to 4.5 fF with the pin) the
-  late tables read 4.7 to 9.1 ps earlier than flat timing, and other loads
-  were not measured.
-* The setup and hold arcs carry the block's 5% derates, measured as the slack
-  that the derates take from each input. They were matched with the
-  specified driver at the pin, and a slower slew at the pin is not in them.
-* Input setup and hold are scalar, and clock-to-output depends on the load
-  only, so no arc follows the transition of your driver or of your clock at
-  the pin.
+* The hold tables assume an ideal data edge, so they leave out the hold
+  that a slow data edge gives back (about 9 ps for a 30 ps edge at SS). On
+  the chained paths of the pair, hold reads up to 5.3 ps pessimistic at SS.
+* The setup and hold arcs carry the block's 5% derates, measured as the
+  slack that the derates take from each input.
+* Transitions and loads beyond the last table points (80 ps, 80 fF) are
+  extrapolated.
 * ASAP7 has one RC set, so the parasitics and the models of every corner rest
   on the one extraction.
 * The reset and scan arcs are in the models but were not compared with flat

@@ -130,11 +130,11 @@ endef
 
 .PHONY: checks-negative check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
-	check-pin-alignment-negative check-liberty-timing-load-negative
+	check-pin-alignment-negative check-liberty-timing-load-negative check-liberty-timing-order-negative
 checks-negative: check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
 	check-pin-alignment-negative check-abutment-negative worst-paths-negative check-spares-negative \
-	check-liberty-timing-load-negative
+	check-liberty-timing-load-negative check-liberty-timing-order-negative
 
 # Chain 3 cut at its scan input
 check-scan-shift-negative:
@@ -302,3 +302,12 @@ check-liberty-timing-load-negative: $(CHECKS_SEQUENTIAL)
 	STEP_LIBERTY=$(IQC_LIBERTY_SS) STEP_OUT=$(CHECKS_NEGATIVE)/iqc_load_step_SS.lib tclsh tests/faults/liberty_load_step.tcl
 	$(call expect_failure,$(CHECKS_MAKE) check-liberty-timing IQC_LIBERTY_SS=$(CHECKS_NEGATIVE)/iqc_load_step_SS.lib \
 		LIBERTY_TIMING_CORNERS=slow CHECKS_WORK=$(CHECKS_NEGATIVE)/load_step,slow 20 fF: clock_to_out_max +1 of +[0-9]+ beyond 10 ps. worst \+1[0-9.]+ ps at south_obs_valid)
+
+# A slow view whose setup template names its two transitions in the wrong order
+check-liberty-timing-order-negative: $(CHECKS_SEQUENTIAL)
+	@mkdir -p $(CHECKS_NEGATIVE)
+	grep -q 'lu_table_template(setup_constraint)' $(IQC_LIBERTY_SS)
+	sed '/lu_table_template(setup_constraint)/,/}/{s/variable_1 : related_pin_transition;/variable_1 : constrained_pin_transition;/;t;s/variable_2 : constrained_pin_transition;/variable_2 : related_pin_transition;/}' \
+		$(IQC_LIBERTY_SS) > $(CHECKS_NEGATIVE)/iqc_swapped_SS.lib
+	$(call expect_failure,$(CHECKS_MAKE) check-liberty-timing IQC_LIBERTY_SS=$(CHECKS_NEGATIVE)/iqc_swapped_SS.lib \
+		LIBERTY_TIMING_CORNERS=slow CHECKS_WORK=$(CHECKS_NEGATIVE)/order,slow 5 fF: setup +[1-9][0-9]* of +[0-9]+ beyond 10 ps)

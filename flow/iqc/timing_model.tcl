@@ -1,8 +1,8 @@
 # Late and early timing models of a block
 
-# Transitions of the clock at its pin in ps, and external loads in fF, at which
-# the models are measured. The loads are closely spaced below 5 fF, where the
-# seam of iqc_pair lies.
+# Transitions at a pin in ps (of the clock, and of the data at a constrained
+# input), and external loads in fF, at which the models are measured. The
+# loads are closely spaced below 5 fF, where the seam of iqc_pair lies.
 proc timing_model_slews {} { return {0 10 20 40 80} }
 proc timing_model_loads {} { return {0 0.5 1 2 3.5 5 7.5 10 15 20 40 80} }
 
@@ -104,7 +104,8 @@ proc timing_model_port_spef {spef output} {
 # derated, underated: the input slacks of timing_model_input_slacks under the
 # derates and without them, with an ideal clock edge; annotate: the command
 # that annotates the parasitics, such as read_spef FILE; clocked: the derated
-# input slacks at each of timing_model_slews, as a dict over the transition.
+# input slacks at each of timing_model_slews at the clock and at the data
+# pins, as a dict over the clock's transition and then the data's.
 #
 # write_timing_model gives each clock-to-output arc one table over the load,
 # with an ideal clock edge at the pin, the load lumped at the output buffer and
@@ -121,17 +122,27 @@ proc timing_model_port_spef {spef output} {
 #
 # The setup and hold arcs of write_timing_model leave the derates out, so each
 # is moved by the slack that the derates take from its input. With clocked,
-# each becomes a table over the clock pin's transition, moved by the slack at
-# that transition, because the capture clock is delayed as much as the launch.
-# The checks keep an ideal edge at the data pin, so a slower data edge (about
-# 30 ps at the seam of iqc_pair, 8 ps of setup at SS) is not in them.
+# each setup arc becomes a table over the clock pin's transition and the data
+# pin's, moved by the slack at that pair of transitions, because a 30 ps data
+# edge at the seam of iqc_pair takes 8 ps of setup at SS from the first stage
+# inside the block. Each hold arc becomes a table over the clock pin's
+# transition only, with an ideal data edge, to keep hold pessimistic at the
+# seam. The same data edge gives hold about 9 ps back, but there the early
+# clock-to-output arcs arrive later than in flat timing (3 ps on the
+# bf_weight[70] chain at SS), and hold with the data edge read up to 2.6 ps
+# optimistic on the chained paths. Without it, hold reads up to 5.3 ps
+# pessimistic.
 proc write_timing_models {model late late_name early early_name load derated underated {annotate {}} {clocked {}}} {
   set slews [timing_model_slews]
   set loads [timing_model_loads]
   if {[lsearch -exact -real $loads $load] < 0} { error "Timing model: the load $load fF is not among the loads $loads" }
   if {[dict size $clocked]} {
     foreach slew $slews {
-      if {![dict exists $clocked $slew]} { error "Timing model: no input slacks with $slew ps at the clock" }
+      foreach data_slew $slews {
+        if {![dict exists $clocked $slew $data_slew]} {
+          error "Timing model: no input slacks with $slew ps at the clock and $data_slew ps at the data"
+        }
+      }
     }
   }
   set handle [open $model]
@@ -176,7 +187,7 @@ proc write_timing_models {model late late_name early early_name load derated und
     } elseif {[regexp {^(setup|hold)_rising$} $arc -> check] && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
       if {$template ne "scalar"} { error "Timing model: the $check arc of $pin is not scalar" }
       set constraint [list $pin $check $edge]
-      dict set constraint_headers $number $pin
+      dict set constraint_headers $number $check
     } elseif {$constraint ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\)} $line -> value]} {
       dict set constraints $number [concat $constraint [list $value]]
       set constraint ""
@@ -271,7 +282,13 @@ proc write_timing_models {model late late_name early early_name load derated und
     "  \}"]
   if {[dict size $clocked]} {
     lappend template_text \
-      "  lu_table_template(clock_constraint) \{" \
+      "  lu_table_template(setup_constraint) \{" \
+      "    variable_1 : related_pin_transition;" \
+      "    variable_2 : constrained_pin_transition;" \
+      "    index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");" \
+      "    index_2(\"[join [lmap value $slews { format %.5f $value }] {, }]\");" \
+      "  \}" \
+      "  lu_table_template(hold_constraint) \{" \
       "    variable_1 : related_pin_transition;" \
       "    index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");" \
       "  \}"
@@ -286,6 +303,7 @@ proc write_timing_models {model late late_name early early_name load derated und
     set derated_arcs 0
     set largest_derate 0.0
     set largest_clocked 0.0
+    set largest_data 0.0
     set untimed {}
     foreach line $lines {
       if {$number == 0 && ![regsub {^library\s*\(\s*[^)]+\)} $line "library ($name)" line]} {
@@ -310,23 +328,40 @@ proc write_timing_models {model late late_name early early_name load derated und
         if {abs($derate) > abs($largest_derate)} { set largest_derate $derate }
         regexp {^(\s*)} $line -> indent
         if {[dict size $clocked]} {
-          set row {}
+          set data_slews [expr {$check eq "setup" ? $slews : [lrange $slews 0 0]}]
+          set rows {}
           foreach slew $slews {
-            set after [dict get $clocked $slew $port $property]
-            if {($before eq "") != ($after eq "")} { error "Timing model: $property at $port with $slew ps at the clock is timed on one side only" }
-            set moved_by [expr {$before eq "" ? 0.0 : $before - $after}]
-            if {abs($moved_by - $derate) > abs($largest_clocked)} { set largest_clocked [expr {$moved_by - $derate}] }
-            lappend row [format %.5f [expr {$value + $moved_by}]]
+            set row {}
+            foreach data_slew $data_slews {
+              set after [dict get $clocked $slew $data_slew $port $property]
+              if {($before eq "") != ($after eq "")} {
+                error "Timing model: $property at $port with $slew ps at the clock and $data_slew ps at the data is timed on one side only"
+              }
+              set moved_by [expr {$before eq "" ? 0.0 : $before - $after}]
+              if {$data_slew == [lindex $slews 0] && abs($moved_by - $derate) > abs($largest_clocked)} {
+                set largest_clocked [expr {$moved_by - $derate}]
+              }
+              if {$slew == [lindex $slews 0] && abs($moved_by - $derate) > abs($largest_data)} {
+                set largest_data [expr {$moved_by - $derate}]
+              }
+              lappend row [format %.5f [expr {$value + $moved_by}]]
+            }
+            lappend rows [format {"%s"} [join $row {, }]]
           }
           set line "${indent}index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
-          append line "${indent}values(\"[join $row {, }]\");"
+          if {$check eq "setup"} {
+            append line "${indent}index_2(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
+            append line "${indent}values([join $rows ", \\\n$indent       "]);"
+          } else {
+            append line "${indent}values(\"[join [lmap row $rows { string trim $row \"}] {, }]\");"
+          }
         } else {
           set line "${indent}values(\"[format %.5f [expr {$value + $derate}]]\");"
         }
         incr derated_arcs
       }
       if {[dict size $clocked] && [dict exists $constraint_headers $number]} {
-        set line [regsub {\(scalar\)} $line (clock_constraint)]
+        set line [regsub {\(scalar\)} $line ([dict get $constraint_headers $number]_constraint)]
       }
       if {[dict exists $headers $number]} {
         set line [regsub {\(\w+\)} $line (clock_output)]
@@ -361,8 +396,8 @@ proc write_timing_models {model late late_name early early_name load derated und
       $file [lindex $slews 0] $load $largest_delay $largest_transition]
     puts [format "Timing model: %s, %d setup and hold arcs derated by up to %+.1f ps" $file $derated_arcs $largest_derate]
     if {[dict size $clocked]} {
-      puts [format "Timing model: %s, the setup and hold arcs over clock transitions of %s ps, moved from an ideal clock by up to %+.1f ps" \
-        $file [join $slews {, }] $largest_clocked]
+      puts [format "Timing model: %s, the setup arcs over clock and data transitions and the hold arcs over clock transitions of %s ps, moved from ideal edges by up to %+.1f ps (clock) and %+.1f ps (setup, data)" \
+        $file [join $slews {, }] $largest_clocked $largest_data]
     }
     if {[llength $untimed]} {
       puts "Timing model: $file, [llength $untimed] arcs left as written, untimed in the block: [join [lsort -unique $untimed] {, }]"

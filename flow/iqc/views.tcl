@@ -94,9 +94,9 @@ write_timing_model -library_name iqc_$corner -cell_name iqc $model
 
 # Measure the derates' share of each input's checks in a session of the block
 # alone, with each input launched at its clocks' ideal edge, and the checks'
-# shift with the clock's transition at the pin. An input delay with a
-# reference pin cannot be replaced, so this one reads the constraints with
-# their input delays left out.
+# shift with the transitions at the clock pin and the data pins. An input
+# delay with a reference pin cannot be replaced, so this one reads the
+# constraints with their input delays left out.
 source [file join [file dirname [info script]] timing_model.tcl]
 set inputs [timing_model_constrained_inputs $model]
 set slacks [file join $views iqc_${corner}_inputs.tcl]
@@ -127,12 +127,17 @@ puts $probe {
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
   set clock_ports [get_ports [lsort -unique [concat {*}[dict values $inputs]]]]
+  set data_ports [get_ports [dict keys $inputs]]
   set clocked {}
   foreach slew [timing_model_slews] {
     set_input_transition $slew $clock_ports
-    dict set clocked $slew [timing_model_input_slacks $inputs]
+    foreach data_slew [timing_model_slews] {
+      set_input_transition $data_slew $data_ports
+      dict set clocked $slew $data_slew [timing_model_input_slacks $inputs]
+    }
+    puts "Views: input slacks with $slew ps at the clock"
   }
-  set_input_transition 0 $clock_ports
+  set_input_transition 0 [concat $clock_ports $data_ports]
   unset_timing_derate
   set underated [timing_model_input_slacks $inputs]
   set out [open $output w]
@@ -144,11 +149,12 @@ close $probe
 exec openroad -no_init -no_splash -exit -threads 1 $slacks.run >@ stdout 2>@ stderr
 source $slacks
 file delete $slacks $slacks.run
-set derated [dict get $clocked [lindex [timing_model_slews] 0]]
+set derated [dict get $clocked [lindex [timing_model_slews] 0] [lindex [timing_model_slews] 0]]
 
 # Write the late and early models, their clock-to-output tables measured in
 # the block over the clock's transition at the pin and the load, with the port
-# nets' parasitics annotated again at each load
+# nets' parasitics annotated again at each load, their setup tables over the
+# clock's and the data's transitions, and their hold tables over the clock's
 set port_spef [file join $views iqc_${corner}_ports.spef]
 timing_model_port_spef $spef $port_spef
 unset_timing_derate
