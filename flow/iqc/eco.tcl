@@ -192,10 +192,17 @@ proc route_block {attempts} {
 route_block 3
 if {![design_is_routed]} { error "ECO: nets are left unrouted" }
 
-# Fill the rows and connect the supplies of the new cells
+# Fill the rows
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# Connect the supplies, the spare gates' too. global_connect passes over a
+# dont_touch cell, so the spares are released while it runs.
+set kept [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
+puts "ECO: supplies connected, [llength $kept] dont_touch cells among them"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -207,6 +214,3 @@ write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 report_state routed
-
-# Swap cells with slack to spare to a higher threshold, keeping every wire
-source [file join [file dirname [info script]] vt_swap.tcl]
