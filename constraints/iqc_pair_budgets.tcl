@@ -7,11 +7,11 @@
 # pair output (out), and each direction keeps its shortest and its longest
 # port (make pair-terms). Each row is one corner of sign-off.
 set iqc_pair_terms {
-  SS {clk_func 243.1 pclk_func 139.3 clk_shift 234.4 pclk_shift 139.3 clk_tree 72.6 pclk_tree 72.9
+  SS {clk_func 245.9 pclk_func 139.7 clk_shift 238.7 pclk_shift 139.7 clk_tree 72.6 pclk_tree 72.9
       in_shortest 22.4 in_longest 34.5 out_shortest 33.6 out_longest 36.6}
-  TT {clk_func 186.4 pclk_func 105.7 clk_shift 180.4 pclk_shift 105.7 clk_tree 57.2 pclk_tree 57.4
+  TT {clk_func 188.3 pclk_func 106.0 clk_shift 183.5 pclk_shift 106.0 clk_tree 57.2 pclk_tree 57.4
       in_shortest 16.1 in_longest 24.1 out_shortest 23.3 out_longest 25.6}
-  FF {clk_func 153.0 pclk_func 86.3 clk_shift 148.7 pclk_shift 86.3 clk_tree 48.5 pclk_tree 48.7
+  FF {clk_func 154.7 pclk_func 86.6 clk_shift 151.2 pclk_shift 86.6 clk_tree 48.5 pclk_tree 48.7
       in_shortest 12.3 in_longest 18.1 out_shortest 17.4 out_longest 19.1}
 }
 
@@ -53,7 +53,7 @@ proc iqc_pair_row {} {
 # row with the fast row's output minima, which are the kindest minima of each
 # direction, so that the flow repairs no port hold that sign-off, a corner at a
 # time under its own row, would not see. The slow row's output minima would
-# ask the fast corner for 132 ps of delay on every output.
+# ask the fast corner for 133 ps of delay on every output.
 proc iqc_pair_budget {row mode interface clock} {
   if {$row eq "flow"} {
     set budget [iqc_pair_budget SS $mode $interface $clock]

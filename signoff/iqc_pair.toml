@@ -30,51 +30,51 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.port]]
 name = ["*_din_*", "*_cfg_*"]
 modes = ["func"]
-input_ns = [0.289, 0.543]
+input_ns = [0.284, 0.546]
 
 [[timing.port]]
 name = ["*_dout_*"]
 modes = ["func"]
-output_ns = [-0.219, 0.005]
+output_ns = [-0.223, 0.003]
 
 [[timing.port]]
 name = ["north_*"]
 modes = ["func"]
-input_ns = [0.289, 0.633]
+input_ns = [0.284, 0.636]
 
 [[timing.port]]
 name = ["south_*"]
 modes = ["func"]
-output_ns = [-0.219, 0.095]
+output_ns = [-0.223, 0.093]
 
 [[timing.port]]
 name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*"]
 modes = ["func"]
-input_ns = [0.186, 1.922]
+input_ns = [0.178, 1.923]
 
 [[timing.port]]
 name = ["*_prdata*", "*_pready", "*_pslverr", "*_irq"]
 modes = ["func"]
-output_ns = [-0.152, 1.554]
+output_ns = [-0.155, 1.554]
 
 [[timing.port]]
 name = ["*_din_*", "*_cfg_*", "north_*", "*_dout_*", "south_*"]
 modes = ["shift"]
-input_ns = [0.280, 4.184]
-output_ns = [-0.215, 3.659]
+input_ns = [0.276, 4.188]
+output_ns = [-0.219, 3.656]
 
 [[timing.port]]
 name = ["*_paddr*", "*_psel", "*_penable", "*_pwrite", "*_pwdata*", "*_pstrb*", "*_pprot*", "*_prdata*", "*_pready", "*_pslverr", "*_irq"]
 modes = ["shift"]
-input_ns = [0.186, 4.122]
-output_ns = [-0.152, 3.754]
+input_ns = [0.178, 4.123]
+output_ns = [-0.155, 3.754]
 
 # Scan ports of both clocks
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.280, 4.122]
-output_ns = [-0.152, 3.659]
+input_ns = [0.276, 4.123]
+output_ns = [-0.155, 3.656]
 
 # Corners. Before the port buffers the netlist holds no kit cell, from which the
 # flavours to load would follow, so the library of the port driver is named.
