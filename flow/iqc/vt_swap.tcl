@@ -130,8 +130,19 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [all_registers -clock_pi
   set name [get_full_name [get_cells -of_objects $pin]]
   if {![dict exists $kept $name]} { dict set kept $name clock }
 }
+
+# Leave out the reset trees as well. The resets carry no port budget: the
+# block bounds them to one clk period from its pins, and a level above bounds
+# them from its own ports, with its port path in front. In the first 1.1
+# build the swap slowed the presetn tree by about 265 ps to 8 ps within the
+# block's bound, and the pair missed it by 32 ps.
+foreach cell [all_fanout -from [get_ports {rst_n presetn}] -only_cells] {
+  set name [get_full_name $cell]
+  if {![dict exists $kept $name]} { dict set kept $name reset }
+}
 set kept_clock [llength [lsearch -all [dict values $kept] clock]]
-vt_log "[expr {[dict size $kept] - $kept_clock}] registers and $kept_clock clock network cells are kept"
+set kept_reset [llength [lsearch -all [dict values $kept] reset]]
+vt_log "[expr {[dict size $kept] - $kept_clock - $kept_reset}] registers, $kept_clock clock network cells and $kept_reset reset tree cells are kept"
 
 # Collect the candidates with their output pins
 set outputs {}
