@@ -56,8 +56,11 @@ IQC_ECO_RESULTS = $(IQC_WORK)/results/asap7/iqc/eco
 .PHONY: eco
 eco: finish $(IQC_ECO_RESULTS)/6_final.gds
 
-$(IQC_ECO_RESULTS)/6_final.gds: $(IQC_RESULTS)/6_final.odb $(call stamp,flow/iqc/eco.tcl flow/iqc/vt_swap.tcl flow/iqc/vt_swap_stage.tcl)
+$(IQC_ECO_RESULTS)/6_1_eco.odb: $(IQC_RESULTS)/6_final.odb $(call stamp,flow/iqc/eco.tcl)
 	$(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/eco.tcl ECO_SOURCE=$(abspath $(IQC_RESULTS)) RUN_LOG_NAME_STEM=6_eco
+
+# Vt swap of the ECO's routed block, then its final report and GDS
+$(IQC_ECO_RESULTS)/6_final.gds: $(IQC_ECO_RESULTS)/6_1_eco.odb $(call stamp,flow/iqc/vt_swap.tcl flow/iqc/vt_swap_stage.tcl)
 	$(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/vt_swap_stage.tcl RUN_LOG_NAME_STEM=6_vt_swap
 	$(IQC_ECO) do-6_report do-gds
 

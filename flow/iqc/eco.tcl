@@ -204,7 +204,7 @@ global_connect
 foreach inst $kept { $inst setDoNotTouch 1 }
 puts "ECO: supplies connected, [llength $kept] dont_touch cells among them"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_1_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Report the result on fresh parasitics

@@ -5,7 +5,7 @@
 # router's patches, and its GDS then misses wires of the database.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+read_db $::env(RESULTS_DIR)/6_1_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(IQC_FLOW_SDC)
