@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it
 and got only the requirements and the plan. Each finding below was shown with
 a concrete failing case. The table keeps the case, its severity, the fix now
 in the specification, and the test or run that covers it. A second reading
-of the plan added S1 to S3, and the review of the first full pass (runs 05
-and 07) added L1 to L9.
+of the plan added S1 to S3, the review of the first full pass (runs 05
+and 07) added L1 to L9, and the review of release 1.0 with a reading of the
+release 1.1 plan added V1 to V8.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +244,83 @@ and 07) added L1 to L9.
      - The pair's margin is one step of 8.64 um, with no per-instance track
        patterns. The integration notes state the column rule
      - The pair's routing and DRC with one track pattern per layer (run 08)
+   * - V1
+     - Hold was repaired to 16 ps at every endpoint to cover twelve SRAM
+       write-data pins that run 08's first pass left 4.1 ps short at FF. The
+       ECO added 1,832 cells, nearly all of them on paths with no miss
+     - medium
+     - Replaced by the fix of V6. The ECO repairs hold to 10 ps on the
+       routed extraction, with one margin for every pin, because the SRAM
+       inputs showed no larger gap between the repair's view and the routed
+       extraction than other pins
+     - The ECO's cell count and hold slack at FF in the run record (run 10)
+   * - V2
+     - The routed block had no spare cells, so a one-gate fix after tape-out
+       would change every base layer
+     - medium
+     - Spare clusters of LVT gates and scan flops, placed after global
+       placement within 20 um of every point of the rows, gates dont_touch,
+       flops on the clock trees. The integration notes say how to use them
+     - ``make check-spares`` (cluster contents, ties and reach, with a
+       negative test, in CI on the placed database) and the spare map in the
+       run record (run 10)
+   * - V3
+     - The views' chained setup difference from flat sat at the 10 ps limit
+       at SS. The cause was not the load: the views were written with an
+       ideal clock edge, and the pair's tree brings about 32 ps of slew to
+       the instance's clock pin, which moves the latest clock-to-output
+       arrival by 8.9 ps
+     - medium
+     - Clock-to-output tables measured in the block over the clock pin's
+       transition and over load from 0 to 80 fF, setup tables over the
+       clock and data transitions, hold tables over the clock transition
+       with an ideal data edge, which keeps them pessimistic
+     - ``check-abutment`` at SS, TT and FF, and ``check-liberty-timing`` at
+       1, 5 and 20 fF and with a slow clock edge, with a negative test for
+       a table that steps up above 10 fF
+   * - V4
+     - The pair's port-path term was the mean over ports, so a port with a
+       longer path than the mean got a kinder hold check at the pair than
+       the instance's own, and a shorter one a kinder setup check
+     - low
+     - Each maximum takes the shortest port path of its direction and each
+       minimum the longest, from ``make pair-terms``
+     - Sign-off timing of ``iqc_pair`` at SS, TT and FF (run 10)
+   * - V5
+     - The run records gave the worst slacks but not the paths behind them
+     - low
+     - ``make worst-paths`` lists the three worst setup paths at SS and hold
+       paths at FF of both levels in both modes, with logic depth and the
+       largest stage
+     - The run records from run 10 on, and ``worst-paths-negative``
+   * - V6
+     - The ECO repaired hold with no wire parasitics (EST-0027). A net split
+       by a hold buffer kept its whole extracted wire on the driver, so the
+       paths left on that driver looked slow, and up to 12 ps of their hold
+       slack was gone after routing. The worst FF endpoint was a scan link
+     - high
+     - The repair estimates changed nets from the incremental global route
+       and keeps the extraction on every other net, and the ECO stops if
+       that view differs from the extraction before any change. The margin
+       of 10 ps follows from the largest measured loss of 6.75 ps. Routing
+       only the changed nets made the router read untouched nets as open,
+       so every signal net is still routed again
+     - The ECO log and the hold slack at FF in both modes in the run record
+       (run 10)
+   * - V7
+     - Spare flops with tied inputs would fail the project's scan checks,
+       which count every scan flop of a domain against its chains
+     - medium
+     - Spare flops are scan flops with D tied and the scan enable on
+       ``scan_en``, inserted before stitching, so that they join their
+       domain's chains
+     - ``make check-floorplan`` (in CI) and the scan shift simulation
+       (``check-scan-shift``)
+   * - V8
+     - A Vt swap ahead of the ECO would be undone by the ECO's setup repair,
+       which has Vt swap among its moves
+     - medium
+     - The swap runs last in the ECO, on the routed extraction, to the next
+       higher threshold of the same footprint, with a floor of 8 ps of setup
+       at SS. Registers, the clock network and spares are left alone
+     - The SLVT share, leakage and setup slack in the run record (run 10)

@@ -483,20 +483,20 @@ see.
      - ``B_in``, short / long
      - ``B_out``, short / long
    * - SS
-     - 243.1 / 234.4
-     - 139.3
+     - 245.9 / 238.7
+     - 139.7
      - 72.6
      - 22.4 / 34.5
      - 33.6 / 36.6
    * - TT
-     - 186.4 / 180.4
-     - 105.7
+     - 188.3 / 183.5
+     - 106.0
      - 57.2
      - 16.1 / 24.1
      - 23.3 / 25.6
    * - FF
-     - 153.0 / 148.7
-     - 86.3
+     - 154.7 / 151.2
+     - 86.6
      - 48.5
      - 12.3 / 18.1
      - 17.4 / 19.1
@@ -513,26 +513,26 @@ see.
      - ``clk`` ports in, out (shift)
      - ``pclk`` ports in, out (shift)
    * - SS
-     - 281 to 739
-     - 281 to 649
-     - -353 to 96
-     - -353 to 6
-     - 177 to 1990, -249 to 1555
-     - 272 to 4285, -344 to 3660
-     - 177 to 4190, -249 to 3755
+     - 284 to 742
+     - 284 to 652
+     - -356 to 93
+     - -356 to 3
+     - 178 to 1991, -250 to 1554
+     - 276 to 4289, -348 to 3656
+     - 178 to 4191, -250 to 3754
    * - TT
-     - 219 to 673
-     - 219 to 583
-     - -270 to 179
-     - -270 to 89
-     - 139 to 1947, -189 to 1614
-     - 213 to 4222, -264 to 3740
-     - 139 to 4147, -189 to 3814
+     - 221 to 675
+     - 221 to 585
+     - -272 to 177
+     - -272 to 87
+     - 139 to 1948, -189 to 1614
+     - 216 to 4225, -267 to 3736
+     - 139 to 4148, -189 to 3814
    * - FF
-     - 183 to 635
-     - 183 to 545
-     - -221 to 227
-     - -221 to 137
-     - 116 to 1923, -155 to 1648
-     - 179 to 4185, -217 to 3786
-     - 116 to 4123, -155 to 3848
+     - 185 to 636
+     - 185 to 546
+     - -223 to 225
+     - -223 to 135
+     - 117 to 1923, -155 to 1648
+     - 181 to 4188, -219 to 3783
+     - 117 to 4123, -155 to 3848
