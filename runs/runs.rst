@@ -129,6 +129,17 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 61,635
      - 7,774
+   * - :doc:`10_release_1_1_build`
+     - 6ec6feb
+     - 1
+     - iqc SIGNOFF PASS, pair fails setup from presetn
+     - +8.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 60,802
+     - 7,756
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's
