@@ -136,13 +136,24 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [all_registers -clock_pi
 # them from its own ports, with its port path in front. In the first 1.1
 # build the swap slowed the presetn tree by about 265 ps to 8 ps within the
 # block's bound, and the pair missed it by 32 ps.
-foreach cell [all_fanout -from [get_ports {rst_n presetn}] -only_cells] {
-  set name [get_full_name $cell]
-  if {![dict exists $kept $name]} { dict set kept $name reset }
+set resets {}
+set nets [lmap port {rst_n presetn} { [$block findBTerm $port] getNet }]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [dict exists $resets $inst]} continue
+      dict set resets $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set nets $next
 }
 set kept_clock [llength [lsearch -all [dict values $kept] clock]]
-set kept_reset [llength [lsearch -all [dict values $kept] reset]]
-vt_log "[expr {[dict size $kept] - $kept_clock - $kept_reset}] registers, $kept_clock clock network cells and $kept_reset reset tree cells are kept"
+vt_log "[expr {[dict size $kept] - $kept_clock}] registers, $kept_clock clock network cells and [dict size $resets] reset tree cells are kept"
 
 # Collect the candidates with their output pins
 set outputs {}
@@ -153,7 +164,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
 set candidates {}
 dict for {name inst} $cells {
   if {![dict exists $higher [[$inst getMaster] getName]]} continue
-  if {[dict exists $kept $name] || [$inst isDoNotTouch] || ![dict exists $outputs $name]} continue
+  if {[dict exists $kept $name] || [dict exists $resets $inst] || [$inst isDoNotTouch] || ![dict exists $outputs $name]} continue
   dict set candidates $name [list $inst [dict get $outputs $name]]
 }
 vt_log "[dict size $candidates] candidate cells"
