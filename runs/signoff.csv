@@ -2,31 +2,31 @@ name,figure,value
 iqc,bench_correlator_cycles,2604
 iqc,bench_latency_cycles,11
 iqc,bench_samples_per_cycle,1
-iqc,cell_area_um2,7773.91
+iqc,cell_area_um2,7756.33
 iqc,core_area_um2,20925.2
 iqc,die_area_um2,21558.8
 iqc,die_aspect,1.25
 iqc,excepted_endpoints,2984
 iqc,exceptions,17
-iqc,hold_slack_ns,0.006009
+iqc,hold_slack_ns,0.002182
 iqc,max_delays_ns,10.889
 iqc,period_ns,0.889
-iqc,power_mw,64.7594
-iqc,setup_slack_ns,0.013299
+iqc,power_mw,63.9965
+iqc,setup_slack_ns,0.008083
 iqc,synth_cells,56410
-iqc,timed_endpoints,20223
-iqc,wire_length_um,253522
+iqc,timed_endpoints,20403
+iqc,wire_length_um,254556
 iqc_pair,bench_latency_cycles,11
-iqc_pair,cell_area_um2,61.236
+iqc_pair,cell_area_um2,63.0148
 iqc_pair,core_area_um2,50296.1
 iqc_pair,die_area_um2,51358.9
 iqc_pair,excepted_endpoints,16
 iqc_pair,exceptions,10
-iqc_pair,hold_slack_ns,0.013229
+iqc_pair,hold_slack_ns,0.002237
 iqc_pair,max_delays_ns,10.889
 iqc_pair,period_ns,0.889
-iqc_pair,power_mw,130.044
-iqc_pair,setup_slack_ns,0.103554
+iqc_pair,power_mw,128.519
+iqc_pair,setup_slack_ns,0.092863
 iqc_pair,synth_cells,0
 iqc_pair,timed_endpoints,1866
-iqc_pair,wire_length_um,10598.7
+iqc_pair,wire_length_um,10611.5
