@@ -8,8 +8,8 @@ beamformer weight bus and the observation broadcast from its ``north_*`` pins
 to its ``south_*`` pins through one register stage, so the 155 chained nets
 of a column run from one instance straight into the next. Its ports, registers
 and APB rules are given in the IQC macro interface, and its function in the
-IQC macro specification. Measured figures are those of the clean rebuild
-recorded as run 09 in the run records.
+IQC macro specification. Measured figures are those of release 1.1's
+build, recorded as run 11 in the run records.
 
 Hand-off views
 --------------
@@ -137,7 +137,7 @@ column.
 
 The static drop allowed on each rail is 3% of the supply, shared between the
 levels because their drops add: 2.5% for the block and 0.5% for the level
-above. The block's own drop is 0.92%, with the SRAM currents taken as
+above. The block's own drop is 0.86%, with the SRAM currents taken as
 3 mW for each 256-word SRAM and 2 mW for each of the others. The pair's grid
 added 0.29%. Your grid, from its supply to the instances' M9 pins, must
 stay within 0.5% on each rail.
@@ -160,20 +160,20 @@ with that insertion and balance it against your own registers.
      - ``clk`` skew
      - ``pclk`` mean at the registers (L)
    * - SS
-     - 243.1 ps
-     - 280.0 ps
-     - 48.3 ps
-     - 139.3 ps
+     - 245.9 ps
+     - 290.0 ps
+     - 55.0 ps
+     - 139.7 ps
    * - TT
-     - 186.4 ps
-     - 212.7 ps
-     - 36.0 ps
-     - 105.7 ps
+     - 188.3 ps
+     - 221.2 ps
+     - 42.6 ps
+     - 106.0 ps
    * - FF
-     - 153.0 ps
-     - 173.8 ps
-     - 29.4 ps
-     - 86.3 ps
+     - 154.7 ps
+     - 186.6 ps
+     - 41.2 ps
+     - 86.6 ps
 
 L is the mean arrival at the registers with extracted parasitics and without
 derates, in functional mode, as ``make pair-insertion`` prints it. The same
@@ -459,5 +459,5 @@ The models have these known limits:
   it. The SRAM access times and the setup and hold at the SRAM pins are
   therefore estimates at every corner, and so is the slack of every path that
   starts or ends at an SRAM. The SRAM supply pins come from their abstract and
-  their currents are assumed, so the block's static drop of 0.92% is an
+  their currents are assumed, so the block's static drop of 0.86% is an
   estimate too.

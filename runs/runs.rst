@@ -140,6 +140,17 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 60,802
      - 7,756
+   * - :doc:`11_release_1_1_resets`
+     - 6dff720
+     - 1
+     - both levels, reset trees kept in the Vt swap
+     - +8.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 60,802
+     - 7,756
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's

@@ -12,17 +12,18 @@ beamformer and observation buses.
 
 <img src="doc/iqc_layout.png" width="200" alt="iqc routed on the stacking-grid outline">
 
-Both levels are **signed off**. `make signoff`, run once from a clean
-checkout, rebuilt `iqc` from the RTL to GDS on the stacking-grid outline,
-wrote its views, rebuilt `iqc_pair` around them and gave SIGNOFF PASS at both
-levels, and every one of the project's own scripts passed
-(runs/09_release.rst). `signoff run --release` then passed at both levels.
+Release 1.0 is **signed off** and released from commit 9c181ba
+(runs/09_release.rst): `make signoff` from a clean checkout gave SIGNOFF PASS
+at both levels, every one of the project's own scripts passed, and `signoff
+run --release` passed at both levels. Release 1.1, which main now builds, is
+described in its own section below, with what is still open on it.
 The pending list is empty.
 
 ## Targets and results
 
-Figures come from the clean rebuild at commit 9c181ba (runs/09_release.rst);
-the Source column names the check that gave each. Sign-off figures use extracted parasitics and 5%
+The table gives release 1.0, from the clean rebuild at commit 9c181ba
+(runs/09_release.rst); release 1.1's figures are in its section. The Source
+column names the check that gave each. Sign-off figures use extracted parasitics and 5%
 OCV. Figures marked * rest on the SRAMs' typical-only Liberty (derated 10%
 at every corner), their abstract views or their assumed supply currents, and
 are estimates.
@@ -76,6 +77,79 @@ is open. Known limits, none of them a failing check:
 - SLVT recovery by `repair_timing -recover_power` took the share from 23.6% to
   21.8% but setup from +13.3 ps to +6.7 ps, so it was not applied.
 
+## Release 1.1
+
+Release 1.1 keeps the frozen RTL, the outline, the pins and the targets, and
+changes the implementation (design review V1 to V8 in
+doc/design_review.rst):
+
+- 39 clusters of spare cells for metal-only fixes, placed after global
+  placement within 20 um of every point of the rows, their flops on the scan
+  chains (`make check-spares`, doc/integration.rst).
+- The ECO repairs hold on the routed extraction, with the changed nets
+  estimated from the incremental global route, to a margin set from the
+  measured loss after routing.
+- A Vt swap by slack after the ECO, on the routed parasitics, to the next
+  higher threshold of the same footprint, leaving registers, the clock
+  network, the reset trees and the spares alone.
+- Views whose clock-to-output tables follow the clock's slew and the load,
+  and whose setup tables follow the clock's and the data's slew.
+- The pair's budgets take the harder port path of each direction, and its
+  insertion terms come from the 1.1 block.
+- `make worst-paths` and `make power-split` for the run records.
+
+Run 11 (runs/11_release_1_1_resets.rst) rebuilt both levels with these
+changes and gave **SIGNOFF PASS for `iqc` and for `iqc_pair`**, and
+`checks-iqc` and `checks-pair` passed; the pair's sign-off passed after
+runs/signoff.csv took run 11's figures. `make signoff` on main builds this
+design. Release 1.1 itself is not made yet (see below).
+
+| Figure | 1.0 (run 09) | 1.1 (run 11) | Target |
+| --- | --- | --- | --- |
+| Placed cells | 61,635 | 60,802, 60,322 without the 480 spares | 60,300 without spares |
+| Cells added by the ECO | 1,832 | 299 | at most 400 |
+| SLVT share | 23.61% | 7.54% | at most 25% |
+| Standard-cell leakage at TT / SS | 0.193 / 1.278 mW | 0.090 / 0.658 mW, 48.5% below at SS | SS 30% below 1.0 |
+| Standard-cell switching at TT / SS | 11.461 / 8.815 mW | 11.357 / 8.743 mW | |
+| Workload power at TT * | 64.8 mW | 64.0 mW, 34.9 mW of it in the macros | at most 64.8 mW |
+| Setup at SS, func and shift * | +13.3 ps | +8.1 ps (shift +5,101.5 ps) | at least +5 ps |
+| Hold at FF, func and shift * | +6.0 ps | +2.2 ps | met |
+| Views against flat, chained setup | +10.0 ps at SS | +1.5 / +1.3 / +1.1 ps at SS / TT / FF; hold -8.1 ps at SS, pessimistic | within 6 ps |
+| Clock insertion / skew at SS * | 280.0 / 48.3 ps | 290.0 / 55.0 ps | 350 / 80 ps |
+| `iqc_pair`, every mode and corner | setup +103.6, hold +13.2 ps | setup +92.9 ps, hold +2.2 ps | met |
+
+Leakage and switching come from `make power-split` on the bench's workload
+(standard cells only; the SRAMs' typical view gives the same figures at both
+corners), the rest from sign-off and the project's scripts.
+
+What stayed open on 1.1:
+
+- `signoff run --release` has not been run on 1.1 yet, so 1.0 stays the
+  release. Run 11 rebuilt both levels through `make signoff`'s steps in a
+  fresh clone, but its ECO, swap and views ran at later commits than its
+  base flow (runs/10_release_1_1_build.rst and runs/11_release_1_1_resets.rst
+  give the commits), so a clean `make signoff` at one commit is still due.
+- Placed cells without the spares are 60,322, 22 over the target of 60,300.
+  With the spares in place the clock tree builder's hold repair inserted
+  1,251 buffers, against 1,059 in 1.0. One build was made.
+- Hold at FF is met with +2.2 ps, on scan links of `u_capture`. The ECO
+  repairs hold to 10 ps on the global-route estimate of the nets it changes,
+  and the routed extraction gave 7.8 ps less (6.75 ps on the 1.0 block). The
+  ECO still routes every signal net again: with only the changed nets taken
+  off, the router read 6,529 untouched nets as open and crashed.
+- The views' hold reads up to 8.1 ps pessimistic against flat at SS, outside
+  the 6 ps target on the safe side, because the hold tables keep an ideal data
+  edge. With the data's slew in them they read 1.1 to 2.6 ps optimistic.
+- The pair's table holds C and B of the 1.0 pair. On the 1.1 pair they read
+  within 0.5 ps of it (`make pair-terms`), so its budgets would move by 1 ps
+  at most.
+- The base flow's own database leaves the spare gates' supply pins
+  unconnected, because global_connect passes over dont_touch cells. The ECO
+  connects them, and sign-off reads the ECO's database.
+- `make power-split` models the SRAMs from their typical Liberty alone (18.9
+  mW), while sign-off counts 34.9 mW for them, so the split compares the
+  releases' standard cells and does not give the block's total.
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit e056ae4. Later changes need a reason from a
@@ -104,15 +178,17 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test, the function checks of both levels (bench,
 coverage, mutants), the flow of `iqc` through placement, `signoff run --early`
-on the placed database and on the pair's netlist, and the floorplan and scan
-check with its negative test.
+on the placed database and on the pair's netlist, the floorplan and scan
+check and the spare check with their negative tests.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make finish`, `make eco` and `make views` (ORFS under
 build/iqc), the same stages of the pair (`make pair-synth` to `make
 pair-final`), `make checks-iqc` and `make checks-pair` (the project's own
-scripts, listed in scripts/checks.mk), `make checks-negative`, and `make
-picture PICTURE=runs/NAME.png` for a run record's layout picture.
+scripts, listed in scripts/checks.mk), `make checks-negative`, `make worst-paths` (the run records' worst paths),
+`make power-split` (power of standard cells and macros apart on the
+workload), `make check-spares` (with `SPARE_MAP_PNG` for the spare map), and
+`make picture PICTURE=runs/NAME.png` for a run record's layout picture.
 
 The project's own scripts cover what `signoff` does not judge: scan shift
 through every chain, the four-state reset simulation, the Vt mix, clock
