@@ -71,8 +71,15 @@ read_sdc $::env(IQC_FLOW_SDC)
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair setup, then hold, at both corners. Hold repair may use the HB delay
+# cells, which the platform's *xp* pattern keeps from every other step: on
+# run 11's placement it then inserted 597 cells, nearly all HB4xp67, where
+# BUFx2 alone took 1,251 in chains of up to four, for 0.8 ps of setup at the
+# slow corner (run 12).
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -121,11 +121,14 @@ report_state extracted
 # The hold margin covers the gap from the global-route estimate of the changed
 # nets to the routed extraction. With 10 ps, the endpoints left within 20 ps of
 # hold lost at most 6.8 ps after routing (an SRAM write data pin behind new hold
-# buffers) and 1.2 ps at the first percentile.
+# buffers) and 1.2 ps at the first percentile. As in the tree's repair, the
+# hold repair alone may use the HB delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence unbuffer,sizeup,swap,vt_swap
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 report_state repaired
 
 # Legalize the new and resized cells only: every other cell is locked while
