@@ -48,16 +48,25 @@ route:
 finish:
 	$(ORFS) finish
 
-# ECO round on the routed block: slew, setup and hold repair, with the block
-# routed again from its guides, then the final report and GDS of that variant.
-# Sign-off and the views read the ECO's database.
+# Two ECO rounds on the routed block: slew, setup and hold repair, with the
+# block routed again from its guides, then the final report and GDS of the
+# second round's variant. Sign-off and the views read that database. The
+# second round repairs on the first round's routed extraction, where no moved
+# clock buffer keeps the wires from before its move (runs/13_release_1_1.rst).
+IQC_ECO_FIRST = $(ORFS) FLOW_VARIANT=eco_1
+IQC_ECO_FIRST_RESULTS = $(IQC_WORK)/results/asap7/iqc/eco_1
 IQC_ECO = $(ORFS) FLOW_VARIANT=eco
 IQC_ECO_RESULTS = $(IQC_WORK)/results/asap7/iqc/eco
 .PHONY: eco
 eco: finish $(IQC_ECO_RESULTS)/6_final.gds
 
-$(IQC_ECO_RESULTS)/6_1_eco.odb: $(IQC_RESULTS)/6_final.odb $(call stamp,flow/iqc/eco.tcl)
-	$(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/eco.tcl ECO_SOURCE=$(abspath $(IQC_RESULTS)) RUN_LOG_NAME_STEM=6_eco
+$(IQC_ECO_FIRST_RESULTS)/6_1_eco.odb: $(IQC_RESULTS)/6_final.odb $(call stamp,flow/iqc/eco.tcl)
+	$(IQC_ECO_FIRST) run RUN_SCRIPT=$(CURDIR)/flow/iqc/eco.tcl ECO_SOURCE=$(abspath $(IQC_RESULTS)) ECO_INPUT=6_final.odb \
+		RUN_LOG_NAME_STEM=6_eco
+
+$(IQC_ECO_RESULTS)/6_1_eco.odb: $(IQC_ECO_FIRST_RESULTS)/6_1_eco.odb $(call stamp,flow/iqc/eco.tcl)
+	$(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/eco.tcl ECO_SOURCE=$(abspath $(IQC_ECO_FIRST_RESULTS)) ECO_INPUT=6_1_eco.odb \
+		RUN_LOG_NAME_STEM=6_eco
 
 # Vt swap of the ECO's routed block, then its final report and GDS
 $(IQC_ECO_RESULTS)/6_final.gds: $(IQC_ECO_RESULTS)/6_1_eco.odb $(call stamp,flow/iqc/vt_swap.tcl flow/iqc/vt_swap_stage.tcl)

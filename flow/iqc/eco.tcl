@@ -1,8 +1,19 @@
-# ECO round on the routed block
+# ECO round on the routed block, ECO_INPUT in ECO_SOURCE. The Makefile runs two
+# rounds: the first on the base flow's database, the second on the first's.
+# The second is needed because the first moves clock buffers before its repair
+# and they keep their extraction from before the move until the routed one:
+# in run 13 a leaf buffer of the capture tree moved 61.9 um to its 9 sinks,
+# which then saw their clock 8.7 ps earlier at slow after routing (293.5 ps
+# against 302.2 ps in the repair's view), and a scan link that they launch
+# ended at -0.4 ps of hold at fast against the 10 ps that the repair had left.
+# Those nets have no honest estimate in the repair's view: their global routes
+# still end at the old place (EST-0026), reading back only the other nets'
+# extraction strips every net's parasitics, and reconnecting them once the
+# resizer watches stops its repair (EST-0104).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+read_db $::env(ECO_SOURCE)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(IQC_FLOW_SDC)
