@@ -252,8 +252,11 @@ release 1.1 plan added V1 to V8.
      - Replaced by the fix of V6. The ECO repairs hold to 10 ps on the
        routed extraction, with one margin for every pin, because the SRAM
        inputs showed no larger gap between the repair's view and the routed
-       extraction than other pins
-     - The ECO's cell count and hold slack at FF in the run record (run 10)
+       extraction than other pins. The hold repairs of the tree step and of
+       the ECO may use the HB delay cells, which took the tree step's hold
+       cells from 1,251 to 597 (run 12)
+     - The ECO's cell count and hold slack at FF in the run record (runs 10
+       and 14)
    * - V2
      - The routed block had no spare cells, so a one-gate fix after tape-out
        would change every base layer
@@ -304,9 +307,12 @@ release 1.1 plan added V1 to V8.
        that view differs from the extraction before any change. The margin
        of 10 ps follows from the largest measured loss of 6.75 ps. Routing
        only the changed nets made the router read untouched nets as open,
-       so every signal net is still routed again
+       so every signal net is still routed again. A clock buffer that the
+       ECO moves keeps its pre-move extraction in the repair's view, and its
+       sinks launched 8.7 ps earlier after routing (run 13), so the ECO runs
+       a second round on the first round's routed extraction
      - The ECO log and the hold slack at FF in both modes in the run record
-       (run 10)
+       (runs 10 and 14)
    * - V7
      - Spare flops with tied inputs would fail the project's scan checks,
        which count every scan flop of a domain against its chains

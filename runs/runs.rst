@@ -151,6 +151,28 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 60,802
      - 7,756
+   * - :doc:`12_hold_delay_cells`
+     - 1b145a2 and the tree step's change
+     - 1
+     - clock tree step on run 11's placement, HB cells free for hold
+     - -8.0
+     - not read
+     - +5.9
+     - not routed
+     - not routed
+     - 597 hold cells, against 1,251
+     - not read
+   * - :doc:`13_release_1_1`
+     - 4b53f03
+     - 1
+     - iqc fails hold by 0.36 ps at FF, behind a moved clock buffer
+     - +8.0
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 60,045
+     - 7,725
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's
