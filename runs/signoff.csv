@@ -2,20 +2,20 @@ name,figure,value
 iqc,bench_correlator_cycles,2604
 iqc,bench_latency_cycles,11
 iqc,bench_samples_per_cycle,1
-iqc,cell_area_um2,7756.33
+iqc,cell_area_um2,7727.55
 iqc,core_area_um2,20925.2
 iqc,die_area_um2,21558.8
 iqc,die_aspect,1.25
 iqc,excepted_endpoints,2984
 iqc,exceptions,17
-iqc,hold_slack_ns,0.002182
+iqc,hold_slack_ns,0.009064
 iqc,max_delays_ns,10.889
 iqc,period_ns,0.889
-iqc,power_mw,63.9965
-iqc,setup_slack_ns,0.008083
+iqc,power_mw,63.8432
+iqc,setup_slack_ns,0.008022
 iqc,synth_cells,56410
 iqc,timed_endpoints,20403
-iqc,wire_length_um,254556
+iqc,wire_length_um,254282
 iqc_pair,bench_latency_cycles,11
 iqc_pair,cell_area_um2,63.0148
 iqc_pair,core_area_um2,50296.1
