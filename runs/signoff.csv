@@ -22,11 +22,11 @@ iqc_pair,core_area_um2,50296.1
 iqc_pair,die_area_um2,51358.9
 iqc_pair,excepted_endpoints,16
 iqc_pair,exceptions,10
-iqc_pair,hold_slack_ns,0.002237
+iqc_pair,hold_slack_ns,0.004899
 iqc_pair,max_delays_ns,10.889
 iqc_pair,period_ns,0.889
-iqc_pair,power_mw,128.519
-iqc_pair,setup_slack_ns,0.092863
+iqc_pair,power_mw,128.215
+iqc_pair,setup_slack_ns,0.101202
 iqc_pair,synth_cells,0
 iqc_pair,timed_endpoints,1866
 iqc_pair,wire_length_um,10611.5
