@@ -9,7 +9,7 @@ to its ``south_*`` pins through one register stage, so the 155 chained nets
 of a column run from one instance straight into the next. Its ports, registers
 and APB rules are given in the IQC macro interface, and its function in the
 IQC macro specification. Measured figures are those of release 1.1's
-build, recorded as run 11 in the run records.
+build, recorded as run 14 in the run records.
 
 Hand-off views
 --------------
@@ -160,20 +160,20 @@ with that insertion and balance it against your own registers.
      - ``clk`` skew
      - ``pclk`` mean at the registers (L)
    * - SS
-     - 245.9 ps
-     - 290.0 ps
-     - 55.0 ps
-     - 139.7 ps
+     - 245.6 ps
+     - 286.1 ps
+     - 50.8 ps
+     - 138.8 ps
    * - TT
-     - 188.3 ps
-     - 221.2 ps
-     - 42.6 ps
-     - 106.0 ps
+     - 188.2 ps
+     - 221.4 ps
+     - 42.3 ps
+     - 105.2 ps
    * - FF
-     - 154.7 ps
-     - 186.6 ps
-     - 41.2 ps
-     - 86.6 ps
+     - 154.6 ps
+     - 186.7 ps
+     - 41.0 ps
+     - 85.7 ps
 
 L is the mean arrival at the registers with extracted parasitics and without
 derates, in functional mode, as ``make pair-insertion`` prints it. The same
@@ -192,8 +192,9 @@ while the north instance's registers are clocked at most 28 ps later and at
 most 8 ps earlier than the south instance's, with one clock uncertainty still
 left on the path. Both instances have the same insertion,
 so this is the window for the skew between their clock pins. The pair's tree
-puts both pins within 0.1 ps for ``clk`` and 0.2 ps for ``pclk``, and its chained paths have
-362.3 ps of setup slack at SS and 64.1 ps of hold slack at
+put both pins within 0.1 ps for ``clk`` and 0.2 ps for ``pclk`` (release 1.0's
+pair; not measured again since), and its chained paths have
+283.4 ps of setup slack at SS and 72.8 ps of hold slack at
 FF in flat timing. A larger skew can close on that slack, which your own
 timing with the models shows.
 

@@ -173,6 +173,17 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 60,045
      - 7,725
+   * - :doc:`14_release_1_1`
+     - 39c2dcf, from the Vt swap on c0178e0
+     - 1
+     - clean rebuild, both levels SIGNOFF PASS, release 1.1
+     - +8.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 60,071
+     - 7,728
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's
