@@ -122,16 +122,21 @@ proc timing_model_port_spef {spef output} {
 #
 # The setup and hold arcs of write_timing_model leave the derates out, so each
 # is moved by the slack that the derates take from its input. With clocked,
-# each setup arc becomes a table over the clock pin's transition and the data
-# pin's, moved by the slack at that pair of transitions, because a 30 ps data
-# edge at the seam of iqc_pair takes 8 ps of setup at SS from the first stage
-# inside the block. Each hold arc becomes a table over the clock pin's
-# transition only, with an ideal data edge, to keep hold pessimistic at the
-# seam. The same data edge gives hold about 9 ps back, but there the early
-# clock-to-output arcs arrive later than in flat timing (3 ps on the
-# bf_weight[70] chain at SS), and hold with the data edge read up to 2.6 ps
-# optimistic on the chained paths. Without it, hold reads up to 5.3 ps
-# pessimistic.
+# each setup and hold arc becomes a table over the clock pin's transition and
+# the data pin's, moved by the slack at that pair of transitions, because a
+# 30 ps data edge at the seam of iqc_pair takes 8 ps of setup at SS from the
+# first stage inside the block and gives hold as much back.
+#
+# Each input pin also gets its net's capacitance range, because the cells'
+# pins inside have one (BUFx16f's A runs from 1.62 to 2.26 fF) and OpenSTA
+# takes the bottom of a range on early paths. With one capacitance, the early
+# clock in iqc_pair saw 8.79 fF at the driver of an instance's clock pin
+# against 8.17 fF flat, arrived 0.6 ps later with a 32.0 ps edge against 30.0
+# ps, and the early clock-to-output arcs read 1.3 to 2.2 ps late. Hold with
+# the data edge then read up to 2.6 ps optimistic on the chained paths (run
+# 11), and with an ideal data edge up to 7.1 ps pessimistic (run 14). With
+# both, the chained paths read within 1.1 ps of flat timing at SS, TT and FF
+# (runs/15_views_capacitance_range.rst).
 proc write_timing_models {model late late_name early early_name load derated underated {annotate {}} {clocked {}}} {
   set slews [timing_model_slews]
   set loads [timing_model_loads]
@@ -164,6 +169,7 @@ proc write_timing_models {model late late_name early early_name load derated und
   set constraint ""
   set clocks {}
   set capacitances {}
+  set capacitance_lines {}
   set template_line ""
   set number 0
   foreach line $lines {
@@ -177,9 +183,10 @@ proc write_timing_models {model late late_name early early_name load derated und
       set pin ""
     } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> name]} {
       set direction $name
-    } elseif {$pin ne "" && $direction eq "output" && ![dict exists $capacitances $pin] \
+    } elseif {$pin ne "" && $direction in {input output} && ![dict exists $capacitance_lines $pin] \
                 && [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> value]} {
-      dict set capacitances $pin $value
+      if {$direction eq "output"} { dict set capacitances $pin $value }
+      dict set capacitance_lines $pin [list $number $value]
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> name]} {
       set clock $name
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
@@ -214,6 +221,40 @@ proc write_timing_models {model late late_name early early_name load derated und
   }
   if {![dict size $tables]} { error "Timing model: no clock-to-output table in $model" }
   if {$template_line eq ""} { error "Timing model: no lu_table_template in $model" }
+
+  # Give each pin the capacitance range of its net in the block: the model's
+  # single capacitance is the net's largest, which a level above then also
+  # reads on its early paths, where the cells' own pins give their smallest
+  # (rise_capacitance_range and fall_capacitance_range). The range keeps the
+  # model's capacitance as its top, and its bottom lies below it by the
+  # difference between the net's largest and smallest capacitance. An input's
+  # model capacitance must match its net's largest (an output's net also
+  # carries the constraints' load, which the difference leaves out).
+  set scene [sta::cmd_scene]
+  set ranges {}
+  set smallest_capacitances {}
+  set largest_mismatch 0.0
+  set largest_range 0.0
+  dict for {pin entry} $capacitance_lines {
+    lassign $entry line value
+    set net [get_nets -quiet $pin]
+    if {[llength $net] != 1} { error "Timing model: no net of the block is named after the pin $pin" }
+    set high [expr {[$net capacitance $scene max] * 1e15}]
+    set low [expr {[$net capacitance $scene min] * 1e15}]
+    if {$low > $high || $low < 0} { error "Timing model: the capacitance of $pin runs from $low to $high fF" }
+    if {![dict exists $capacitances $pin] && abs($high - $value) > abs($largest_mismatch)} {
+      set largest_mismatch [expr {$high - $value}]
+      set mismatched $pin
+    }
+    set bottom [expr {max(0.0, $value - ($high - $low))}]
+    dict set smallest_capacitances $pin $bottom
+    if {$value - $bottom < 0.0005} continue
+    if {$value - $bottom > $largest_range} { set largest_range [expr {$value - $bottom}] }
+    dict set ranges $line [list $pin $bottom $value]
+  }
+  if {abs($largest_mismatch) > 0.05} {
+    error [format "Timing model: the capacitance of %s in the model differs from its net's largest by %+.3f fF" $mismatched $largest_mismatch]
+  }
 
   # Give each port its clock, with the output delay and uncertainty set to zero
   set_clock_uncertainty -hold 0 [all_clocks]
@@ -290,7 +331,9 @@ proc write_timing_models {model late late_name early early_name load derated und
       "  \}" \
       "  lu_table_template(hold_constraint) \{" \
       "    variable_1 : related_pin_transition;" \
+      "    variable_2 : constrained_pin_transition;" \
       "    index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");" \
+      "    index_2(\"[join [lmap value $slews { format %.5f $value }] {, }]\");" \
       "  \}"
   }
   set at [lsearch -exact -real $loads $load]
@@ -328,11 +371,10 @@ proc write_timing_models {model late late_name early early_name load derated und
         if {abs($derate) > abs($largest_derate)} { set largest_derate $derate }
         regexp {^(\s*)} $line -> indent
         if {[dict size $clocked]} {
-          set data_slews [expr {$check eq "setup" ? $slews : [lrange $slews 0 0]}]
           set rows {}
           foreach slew $slews {
             set row {}
-            foreach data_slew $data_slews {
+            foreach data_slew $slews {
               set after [dict get $clocked $slew $data_slew $port $property]
               if {($before eq "") != ($after eq "")} {
                 error "Timing model: $property at $port with $slew ps at the clock and $data_slew ps at the data is timed on one side only"
@@ -349,12 +391,8 @@ proc write_timing_models {model late late_name early early_name load derated und
             lappend rows [format {"%s"} [join $row {, }]]
           }
           set line "${indent}index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
-          if {$check eq "setup"} {
-            append line "${indent}index_2(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
-            append line "${indent}values([join $rows ", \\\n$indent       "]);"
-          } else {
-            append line "${indent}values(\"[join [lmap row $rows { string trim $row \"}] {, }]\");"
-          }
+          append line "${indent}index_2(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
+          append line "${indent}values([join $rows ", \\\n$indent       "]);"
         } else {
           set line "${indent}values(\"[format %.5f [expr {$value + $derate}]]\");"
         }
@@ -367,15 +405,22 @@ proc write_timing_models {model late late_name early early_name load derated und
         set line [regsub {\(\w+\)} $line (clock_output)]
       }
       if {[dict exists $indexes $number]} {
-        set capacitance [dict get $capacitances [dict get $indexes $number]]
+        set capacitance [dict get [expr {$kind eq "early" ? $smallest_capacitances : $capacitances}] [dict get $indexes $number]]
         regexp {^(\s*)} $line -> indent
         set line "${indent}index_1(\"[join [lmap value $slews { format %.5f $value }] {, }]\");\n"
         append line "${indent}index_2(\"[join [lmap value $loads { format %.5f [expr {$capacitance + $value}] }] {, }]\");"
       }
+      if {[dict exists $ranges $number]} {
+        lassign [dict get $ranges $number] port bottom top
+        regexp {^(\s*)} $line -> indent
+        foreach edge {rise fall} {
+          append line [format "\n%s%s_capacitance_range (%.5f, %.5f);" $indent $edge $bottom $top]
+        }
+      }
       if {[dict exists $tables $number]} {
         lassign [dict get $tables $number] port clock table index values
         set written [lmap slew $slews { dict get $measured [list $port $table $kind $slew] }]
-        set lookup [expr {[dict get $capacitances $port] + $load}]
+        set lookup [expr {[dict get [expr {$kind eq "early" ? $smallest_capacitances : $capacitances}] $port] + $load}]
         set change [expr {[lindex $written 0 $at] - [timing_model_lookup $index $values $lookup]}]
         set largest [expr {[string match cell_* $table] ? "largest_delay" : "largest_transition"}]
         if {abs($change) > abs([set $largest])} { set $largest $change }
@@ -395,8 +440,10 @@ proc write_timing_models {model late late_name early early_name load derated und
     puts [format "Timing model: %s, at %s ps and %s fF the delay moved by up to %+.1f ps and the transition by up to %+.1f ps" \
       $file [lindex $slews 0] $load $largest_delay $largest_transition]
     puts [format "Timing model: %s, %d setup and hold arcs derated by up to %+.1f ps" $file $derated_arcs $largest_derate]
+    puts [format "Timing model: %s, %d pins with a capacitance range, the widest %.3f fF; the model's capacitances within %+.3f fF of their nets' largest" \
+      $file [dict size $ranges] $largest_range $largest_mismatch]
     if {[dict size $clocked]} {
-      puts [format "Timing model: %s, the setup arcs over clock and data transitions and the hold arcs over clock transitions of %s ps, moved from ideal edges by up to %+.1f ps (clock) and %+.1f ps (setup, data)" \
+      puts [format "Timing model: %s, the setup and hold arcs over clock and data transitions of %s ps, moved from ideal edges by up to %+.1f ps (clock) and %+.1f ps (data)" \
         $file [join $slews {, }] $largest_clocked $largest_data]
     }
     if {[llength $untimed]} {

@@ -153,8 +153,9 @@ set derated [dict get $clocked [lindex [timing_model_slews] 0] [lindex [timing_m
 
 # Write the late and early models, their clock-to-output tables measured in
 # the block over the clock's transition at the pin and the load, with the port
-# nets' parasitics annotated again at each load, their setup tables over the
-# clock's and the data's transitions, and their hold tables over the clock's
+# nets' parasitics annotated again at each load, their setup and hold tables
+# over the clock's and the data's transitions, and each input pin's
+# capacitance range
 set port_spef [file join $views iqc_${corner}_ports.spef]
 timing_model_port_spef $spef $port_spef
 unset_timing_derate
