@@ -73,6 +73,19 @@ $(IQC_ECO_RESULTS)/6_final.gds: $(IQC_ECO_RESULTS)/6_1_eco.odb $(call stamp,flow
 	$(IQC_ECO) run RUN_SCRIPT=$(CURDIR)/flow/iqc/vt_swap_stage.tcl RUN_LOG_NAME_STEM=6_vt_swap
 	$(IQC_ECO) do-6_report do-gds
 
+# The swap's hold guard must stop the stage on a block whose hold at fast is
+# below zero: the ECO's database, with 20 ps more hold uncertainty than the
+# flow's constraints give, in a variant of its own
+VT_NEGATIVE_RESULTS = $(IQC_WORK)/results/asap7/iqc/vt_negative
+.PHONY: vt-swap-negative
+vt-swap-negative:
+	@mkdir -p $(VT_NEGATIVE_RESULTS)
+	cp $(IQC_ECO_RESULTS)/6_1_eco.odb $(IQC_ECO_RESULTS)/6_eco_end.spef $(VT_NEGATIVE_RESULTS)/
+	grep -q 'set_clock_uncertainty -hold 8 ' constraints/iqc_func.sdc
+	{ cat flow/iqc/iqc_flow.sdc; echo 'set_clock_uncertainty -hold 28 [get_clocks {clk pclk}]'; } > $(VT_NEGATIVE_RESULTS)/planted.sdc
+	$(call expect_failure,$(ORFS) FLOW_VARIANT=vt_negative run RUN_SCRIPT=$(CURDIR)/flow/iqc/vt_swap_stage.tcl \
+		RUN_LOG_NAME_STEM=6_vt_swap IQC_FLOW_SDC=$(abspath $(VT_NEGATIVE_RESULTS))/planted.sdc,VT swap: hold WNS fell from -[0-9.]+ to -[0-9.]+ ps at fast)
+
 # Power of a routed database on the bench's workload, standard cells and macros
 # apart at TT and SS. The activity comes from a gate-level run of the netlist,
 # and it serves every database of that netlist, Vt swaps included.

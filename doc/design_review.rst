@@ -275,9 +275,10 @@ release 1.1 plan added V1 to V8.
        arrival by 8.9 ps
      - medium
      - Clock-to-output tables measured in the block over the clock pin's
-       transition and over load from 0 to 80 fF, setup tables over the
-       clock and data transitions, hold tables over the clock transition
-       with an ideal data edge, which keeps them pessimistic
+       transition and over load from 0 to 80 fF, setup and hold tables over
+       the clock and data transitions, and each input pin's capacitance
+       range, which early paths at the level above read as flat timing
+       does (runs/15_views_capacitance_range.rst)
      - ``check-abutment`` at SS, TT and FF, and ``check-liberty-timing`` at
        1, 5 and 20 fF and with a slow clock edge, with a negative test for
        a table that steps up above 10 fF

@@ -184,6 +184,17 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 60,071
      - 7,728
+   * - :doc:`15_views_capacitance_range`
+     - 22805df
+     - 1
+     - views and the abutment check on run 14's block, chained paths within 1.1 ps of flat
+     - run 14's
+     - run 14's
+     - run 14's
+     - not routed again
+     - not routed again
+     - run 14's
+     - run 14's
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's

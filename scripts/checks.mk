@@ -134,7 +134,7 @@ endef
 checks-negative: check-scan-shift-negative check-four-state-negative check-vt-mix-negative \
 	check-clock-tree-negative check-liberty-timing-negative check-flat-timing-negative check-flat-timing-row-negative \
 	check-pin-alignment-negative check-abutment-negative worst-paths-negative check-spares-negative \
-	check-liberty-timing-load-negative check-liberty-timing-order-negative
+	check-liberty-timing-load-negative check-liberty-timing-order-negative vt-swap-negative
 
 # Chain 3 cut at its scan input
 check-scan-shift-negative:
