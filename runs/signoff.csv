@@ -22,7 +22,7 @@ iqc_pair,core_area_um2,50296.1
 iqc_pair,die_area_um2,51358.9
 iqc_pair,excepted_endpoints,16
 iqc_pair,exceptions,10
-iqc_pair,hold_slack_ns,0.004899
+iqc_pair,hold_slack_ns,0.005735
 iqc_pair,max_delays_ns,10.889
 iqc_pair,period_ns,0.889
 iqc_pair,power_mw,128.215
