@@ -428,9 +428,13 @@ The scan controls were left free, so the models keep the shift arcs.
 
 The clock-to-output tables were measured in the block over the transition
 at the clock pin (0 to 80 ps) and the load (the pin capacitance plus 0 to
-80 fF). The setup tables were measured over the transitions at the clock pin
-and at the data pin (0 to 80 ps each), and the hold tables over the
-transition at the clock pin with an ideal data edge. ``make
+80 fF). The setup and hold tables were measured over the transitions at the
+clock pin and at the data pin (0 to 80 ps each). Each input pin carries the
+capacitance range of its net in the block (``rise_capacitance_range`` and
+``fall_capacitance_range``), as the cells inside give one: read it with a
+timer that takes the bottom of a range on early paths, as OpenSTA does, or
+the early clock and the early clock-to-output arrive later than in flat
+timing (by 1.3 to 2.2 ps at SS on the pair's chained paths). ``make
 check-liberty-timing`` compares setup and hold at every functional input and
 clock-to-output at every functional output with the flat block, both under
 5% derates and with ``BUFx2_ASAP7_75t_L`` on the inputs, at 1, 5 and 20 fF
@@ -441,9 +445,10 @@ both are in the latest run record.
 
 The models have these known limits:
 
-* The hold tables assume an ideal data edge, so they leave out the hold
-  that a slow data edge gives back (about 9 ps for a 30 ps edge at SS). On
-  the chained paths of the pair, hold reads up to 5.3 ps pessimistic at SS.
+* On the chained paths of the pair the models read setup up to 1.0 ps
+  pessimistic and hold up to 0.95 ps optimistic against flat timing, at SS,
+  TT and FF (runs/15_views_capacitance_range.rst); keep that much hold
+  margin at a seam that you time with them.
 * The setup and hold arcs carry the block's 5% derates, measured as the
   slack that the derates take from each input.
 * Transitions and loads beyond the last table points (80 ps, 80 fF) are
