@@ -9,7 +9,8 @@ to its ``south_*`` pins through one register stage, so the 155 chained nets
 of a column run from one instance straight into the next. Its ports, registers
 and APB rules are given in the IQC macro interface, and its function in the
 IQC macro specification. Measured figures are those of release 1.1's
-build, recorded as run 14 in the run records.
+build, recorded as run 16 in the run records (its block is the same as run
+14's).
 
 Hand-off views
 --------------
@@ -447,7 +448,7 @@ The models have these known limits:
 
 * On the chained paths of the pair the models read setup up to 1.0 ps
   pessimistic and hold up to 0.95 ps optimistic against flat timing, at SS,
-  TT and FF (runs/15_views_capacitance_range.rst); keep that much hold
+  TT and FF (runs 15 and 16); keep that much hold
   margin at a seam that you time with them.
 * The setup and hold arcs carry the block's 5% derates, measured as the
   slack that the derates take from each input.

@@ -195,6 +195,17 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - not routed again
      - run 14's
      - run 14's
+   * - :doc:`16_release_1_1`
+     - 22805df
+     - 1
+     - one clean make signoff, both levels SIGNOFF PASS, release 1.1
+     - +8.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 60,071
+     - 7,728
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's

@@ -12,11 +12,11 @@ beamformer and observation buses.
 
 <img src="doc/iqc_layout.png" width="200" alt="iqc routed on the stacking-grid outline">
 
-Release 1.1 is **signed off** and released: it was built from commit c0178e0
-(runs/14_release_1_1.rst), `make signoff`'s steps gave SIGNOFF PASS at both
-levels, `checks-iqc` and `checks-pair` passed, and `signoff run
---release` passed for `iqc` and then for `iqc_pair`. Its section below says
-how the build ran and what stayed open. Release 1.0 stays reproducible from
+Release 1.1 is **signed off** and released: one uninterrupted `make
+signoff` in a fresh clone at commit 22805df (runs/16_release_1_1.rst) gave
+SIGNOFF PASS at both levels with `checks-iqc` and `checks-pair` passing,
+and `signoff run --release` passed for `iqc` and then for `iqc_pair`. Its
+section below gives the figures and what stayed open. Release 1.0 stays reproducible from
 commit 9c181ba (runs/09_release.rst). No item is pending: tb/pending holds
 only the locked list's general row, which lists no item.
 
@@ -100,23 +100,25 @@ doc/design_review.rst):
   higher threshold of the same footprint, leaving registers, the clock
   network, the reset trees and the spares alone.
 - Views whose clock-to-output tables follow the clock's slew and the load,
-  and whose setup tables follow the clock's and the data's slew.
+  whose setup and hold tables follow the clock's and the data's slew, and
+  whose input pins carry their nets' capacitance ranges
+  (runs/15_views_capacitance_range.rst).
 - The pair's budgets take the harder port path of each direction, and its
   insertion terms come from the 1.1 block.
 - `make worst-paths` and `make power-split` for the run records.
 
-Run 14 (runs/14_release_1_1.rst) built both levels from an empty build
-folder in a fresh clone at commit 39c2dcf. Its Vt swap stopped on its own
-hold guard, which allowed 0.05 ps of loss where the swap took 0.17 ps; commit
-c0178e0 changed only that guard, and the same clone went on from the swap.
-Every stage therefore read the files of c0178e0, and the base flow and the
-ECO's first round repeated run 13's log lines. `make signoff`'s steps gave
-**SIGNOFF PASS for `iqc` and for `iqc_pair`**, `checks-iqc` and
-`checks-pair` passed, and `signoff run --release` passed for `iqc` and then
-for `iqc_pair`, with runs/signoff.csv taken from run 14's reports (commit
-b0577fe).
+Run 16 (runs/16_release_1_1.rst) is one uninterrupted `make signoff
+NUM_CORES=12 PAIR_CORES=12` from an empty build folder in a fresh clone at
+commit 22805df, 2 h 02 min long: **SIGNOFF PASS for `iqc` and for
+`iqc_pair`**, `checks-iqc` and `checks-pair` passed. runs/signoff.csv was
+taken from its reports (commit 4c97161), and `signoff run --release` then
+passed for `iqc` and for `iqc_pair` on its databases. Later commits change
+records, documents and one negative test target, and no file that the build
+reads. Its block is the same as run 14's (same netlist and DEF checksums),
+which was first released as 1.1 from a build that had to be restarted at
+its Vt swap (runs/14_release_1_1.rst); the views and the pair are new.
 
-| Figure | 1.0 (run 09) | 1.1 (run 14) | Target |
+| Figure | 1.0 (run 09) | 1.1 (run 16) | Target |
 | --- | --- | --- | --- |
 | Placed cells | 61,635 | 60,071, 59,591 without the 480 spares | 60,300 without spares |
 | Cell area | 7,773.9 um2 | 7,727.5 um2 | |
@@ -127,36 +129,27 @@ b0577fe).
 | Workload power at TT * | 64.8 mW | 63.8 mW, 34.9 mW of it in the macros | at most 64.8 mW |
 | Setup at SS, func and shift * | +13.3 ps | +8.0 ps (shift +5,128.4 ps) | at least +5 ps |
 | Hold at FF, func and shift * | +6.0 ps | +9.1 ps | met |
-| Views against flat, chained setup | +10.0 ps at SS | +1.5 / +1.3 / +1.1 ps at SS / TT / FF; hold -7.1 / -4.7 / -2.9 ps, pessimistic | within 6 ps |
+| Views against flat, chained paths | setup +10.0 ps at SS | setup -1.0 ps and hold +0.9 / +0.9 / +0.8 ps at SS / TT / FF (hold optimistic) | within 6 ps |
 | Clock insertion / skew at SS * | 280.0 / 48.3 ps | 286.1 / 50.8 ps | 350 / 80 ps |
-| `iqc_pair`, every mode and corner | setup +103.6, hold +13.2 ps | setup +101.2 ps, hold +4.9 ps | met |
+| `iqc_pair`, every mode and corner | setup +103.6, hold +13.2 ps | setup +101.2 ps, hold +5.7 ps | met |
 
 Leakage and switching come from `make power-split` on the bench's workload
 (standard cells only; the SRAMs' typical view gives the same figures at both
-corners), the rest from sign-off and the project's scripts, all on run 14.
+corners), the rest from sign-off and the project's scripts, all on run 16.
 
 What stayed open on 1.1:
 
-- Release 1.1 is not from one uninterrupted `make signoff` at one commit:
-  run 14's swap stage stopped on the guard that c0178e0 changed, and the
-  build went on in the same clone. The files that its earlier stages read
-  are the same at both commits, but a rebuild from an empty folder at
-  c0178e0 was not made.
-- The views' hold reads up to 7.1 ps pessimistic against flat at SS (4.7 at
-  TT, 2.9 at FF), outside the 6 ps target on the safe side. Two tables were
-  tried: an ideal data edge (these figures) and the data's slew (up to 2.6
-  ps optimistic, on run 11). On run 11's pair at SS, one chained bit broke
-  down as a hold requirement 9.4 ps too high from the ideal data edge and an
-  early clock-to-output 1.3 ps late, because the view lumps the block's clock
-  port net into one pin capacitance (8.78 fF at the pair's driver, against
-  8.17 fF flat) and reads its tables at the pin's slew (32.0 ps against 30.0
-  ps at the block's port buffer). A third table, correcting the clock pin,
-  was not built.
+- The views read hold on the chained paths up to 0.95 ps optimistic
+  against flat timing (0.9 / 0.9 / 0.8 ps at SS / TT / FF), at
+  `bf_weight[65]`, whose clock-to-output reads 1.0 ps late in the view at
+  every corner; that bit was not traced further. The target (within 6 ps)
+  is met; doc/integration.rst asks for that much hold margin at a seam
+  timed with the views.
 - The ECO still routes every signal net again, and keeps no clock wiring:
   with only the changed nets taken off, the router read 6,529 untouched nets
   as open and crashed. Its second round costs one more detailed route.
 - The pair's table holds C and B of the 1.0 pair and L of run 10's block.
-  On run 14's pair and block they read within 0.9 ps of it (`make
+  On run 16's pair and block they read within 0.9 ps of it (`make
   pair-terms`, `make pair-insertion`), so its budgets would move by 1 ps at
   most; the table was not written again.
 - The base flow's own database leaves the spare gates' supply pins
@@ -165,9 +158,10 @@ What stayed open on 1.1:
 - `make power-split` models the SRAMs from their typical Liberty alone (18.9
   mW), while sign-off counts 34.9 mW for them, so the split compares the
   releases' standard cells and does not give the block's total.
-- The Vt swap's hold guard (1 ps of loss, never below zero) has not been seen
-  to stop a stage at its new bound; `checks-negative` was not run on run
-  14's databases (CI runs the negative tests that need no routed block).
+- The Vt swap's hold guard (1 ps of loss, never below zero) is seen to stop
+  the stage only through its lower bound (`make vt-swap-negative` plants a
+  hold miss); no input was built that makes the swap itself take more than
+  1 ps of hold.
 
 ## RTL freeze and outline
 
@@ -221,7 +215,8 @@ at SS, TT and FF. Each is seen to fail once on a bad input
 `make signoff` rebuilds both levels from the RTL to GDS, writes the views,
 runs `signoff` on `iqc` and `iqc_pair` and then the project's scripts, and
 fails at the end if any step failed. On 8 threads it took 106 minutes in
-run 09. Stages are rebuilt when the content of their scripts changes, not
+run 09; release 1.1's, with the two ECO rounds and the Vt swap, took 2 h 02
+min on 12 threads (run 16). Stages are rebuilt when the content of their scripts changes, not
 their dates (checksum stamps under each work area).
 
 The hand-off views of `iqc` are written by `make views` under
