@@ -219,9 +219,10 @@ the patched bench on both netlists, `crossings` with the new chains listed,
 `slack`, `lvs`, `mutants` and `coverage`, and fails `electrical`: two pins
 of `net287`, the buffered `pwdata[22]`, at 0.3211 ns of slew against 0.32.
 That pin is the block's worst in 1.1 too (0.3186 ns), and changed nets of
-the read-back and address taps run beside it. The item stands in
-tb/pending, and the level then reads SIGNOFF OPEN (29 passed): `iqc_eco1`
-is **not signed off**. `make checks-eco1` passes on this layout.
+the read-back and address taps run beside it. Its two items,
+`slew/func/SS` and `slew/shift/SS`, stand in tb/pending as
+`iqc_eco1:electrical:slew/*/SS`, and the level then reads SIGNOFF OPEN (29
+passed): `iqc_eco1` is **not signed off**. `make checks-eco1` passes on this layout.
 
 The route holds nothing as special wiring but the nets of ports above the
 top layer: the router works in a session of the patched database, where
