@@ -313,9 +313,9 @@ Resets, scan and APB
 
 ``rst_n`` resets the ``clk`` logic and ``presetn`` the ``pclk`` logic. Both
 are asynchronous at the pins and pass through a two-flop synchronizer in the
-domain that they reset, so you can assert and release them without regard
-to the clocks. Each
-must stay asserted for at least 40 ns, as derived in the IQC macro
+domain that they reset, so you can assert and release them at any time, but
+both clocks must run at their rated frequency while either reset is held.
+Each must stay asserted for at least 40 ns, as derived in the IQC macro
 specification, Resets. In functional mode the block bounds the path from each
 reset pin to its synchronizer to one ``clk`` period, with no hold check. The
 pair shares both resets between its instances.

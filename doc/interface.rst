@@ -127,13 +127,16 @@ APB registers
 -------------
 
 The port follows APB4. Every register is 32 bits wide at a word-aligned byte
-address. A write takes effect only when ``pstrb`` is ``4'b1111``. Any other
-strobe, a write to a read-only address and any access to an unmapped address
-end with PSLVERR and change nothing. A read of a write-only register returns
-zero, and unused register bits read as zero. Outside the access phase of a transfer ``pready``
-and ``pslverr`` are low. Accesses to the ``pclk`` registers take no wait state. Accesses that
-need the ``clk`` logic (the command registers and the accumulation window)
-hold ``pready`` low until the ``clk`` side answers.
+address, and an address with ``paddr[1:0]`` not zero is unmapped. A write
+takes effect only when ``pstrb`` is ``4'b1111``. Any other strobe, a write to
+a read-only address and any access to an unmapped address end with PSLVERR
+and change nothing. A read of a write-only register returns zero, and unused
+register bits read as zero and are ignored on write. Outside the access phase
+of a transfer ``pready`` and ``pslverr`` are low, except that an access
+dropped by ``presetn`` can still be answered until the ``pclk`` logic is in
+reset. Accesses to the ``pclk`` registers take no wait state. Accesses that
+need the ``clk`` logic (writes to the command registers and reads of the
+accumulation window) hold ``pready`` low until the ``clk`` side answers.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +217,9 @@ changes and the write ends with PSLVERR. An accepted command ends OKAY once
 the ``clk`` side has taken it, and the matching busy bit reads 1 from the next
 ``STATUS`` read on. The busy bits cross from the ``clk`` domain and stay
 readable after a ``presetn`` reset. The done bits are set when the unit
-finishes and stay set until cleared or until ``presetn``.
+finishes and stay set until cleared or until ``presetn``. A busy bit can
+clear up to four ``pclk`` cycles before its done bit is set, so wait for the
+done bit or ``irq``, not for busy to clear.
 
 A ``KERNEL_COMMIT`` ends OKAY once the set is written. An ``ACC`` read ends
 OKAY with the word's half. Both crossings take about three ``clk`` and three
@@ -247,8 +252,9 @@ Where requests meet
    * - Any ``clk``-side access while ``clk`` logic is in reset
      - PSLVERR at once
    * - ``rst_n`` asserted while an access is pending
-     - The access ends with PSLVERR, unless its acknowledge was already on
-       its way back. It then ends OKAY with its full effect (the set written,
+     - The access ends with PSLVERR, and a commit may still have been
+       written, unless its acknowledge was already on its way back. It then
+       ends OKAY with its full effect (the set written,
        or the correct read data), within two ``clk`` and five ``pclk`` cycles
        of the reset
    * - ``presetn`` asserted while an access is pending

@@ -258,7 +258,8 @@ keep their values.
 
 Each pass reads the 512 frame positions in order, and passes run back to
 back. A full run at T = 2 ends within 7,300 cycles of the accepted command (14
-passes of 512 cycles and the pipeline fill). The correlator writes the real
+passes of 512 cycles and the pipeline fill), and a gain pass within 644
+cycles. The correlator writes the real
 and imaginary words of an entry in consecutive cycles.
 
 Memory access
@@ -309,7 +310,8 @@ none. ``test_mode`` selects the raw pin instead of the synchronizer output.
 
 Registers without reset are the datapath pipeline, the chain registers, the
 frame and accumulation read registers, and the data registers of every
-crossing, which hold their value until the next accepted request.
+crossing, which hold their value until the next accepted request. Neither
+reset changes the kernel bank, the frames or ``u_acc``.
 
 A reset of one domain alone clears that domain only. The other domain sees it
 through a synchronized copy of the reset, fails its own pending access and
@@ -326,7 +328,8 @@ reset is always seen before any toggle that it changed.
   progress run to their end, and a completion that falls inside the reset is
   not reported (``STATUS`` shows the unit idle).
 
-Each reset must stay asserted for at least 40 ns. The longest chain that a
+Each reset must stay asserted for at least 40 ns, with both clocks running.
+The longest chain that a
 reset must clear is a ``rst_n`` reset that meets a pending request. Counting
 one extra cycle for each synchronizer to resolve, the ``clk`` logic enters
 reset within three ``clk`` cycles. The reset copy then takes three ``pclk``
