@@ -228,6 +228,17 @@ Figures before the clock tree use ideal clocks and placement parasitics.
      - 0
      - 60,071
      - 7,728
+   * - :doc:`19_release_1_2_rebuild`
+     - db0a968
+     - 1
+     - one clean make signoff of release 1.2 as it stands: iqc PASS, iqc_eco1 OPEN on two slew items at SS, iqc_pair OPEN on levels, the three script sets pass
+     - +7.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 60,071
+     - 7,728
 
 runs/signoff.csv holds the figures that sign-off's record check compares. It
 is written by scripts/record_figures.py from the report of each level's

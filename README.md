@@ -23,8 +23,11 @@ Release 1.2, metal-only change 1 (the saturation flags of level
 `iqc_eco1`), is built and checked on the 1.1 block but is **not signed off**
 and not released: its layout, routed again in run 18, passes routing, DRC
 and the frozen layers, and misses the slew limit by 1.1 ps on two pins of
-one net, which stands in tb/pending (section below). No clean `make
-signoff` of 1.2 has been run.
+one net, which stands in tb/pending (section below). One clean `make
+signoff` of 1.2 as it stands ran at commit db0a968 (run 19,
+runs/19_release_1_2_rebuild.rst): SIGNOFF PASS for `iqc`, SIGNOFF OPEN for
+`iqc_eco1` (the two slew items) and for `iqc_pair` (`levels`), and
+`checks-iqc`, `checks-eco1` and `checks-pair` pass.
 
 ## Targets and results
 
@@ -199,7 +202,7 @@ scripts on it. Run 18 (runs/18_eco_route_plain.rst) is the working run in
 the project's tree; run 17 (runs/17_saturation_flags.rst) built the change
 and routed it with every other net held as special wiring:
 
-| Figure | 1.1 (run 16) | `iqc_eco1` (run 18) | Target |
+| Figure | 1.1 (run 16) | `iqc_eco1` (run 18; run 19 the same) | Target |
 | --- | --- | --- | --- |
 | Cells added, removed, moved, resized | | 0, 0, 0, 0 | 0 |
 | Spares used | | 76 of 480 (21 of 90 flops) | |
@@ -244,23 +247,20 @@ What stays open on 1.2:
   of the net's load, are the next attempts.
 - M5 and V4 change, against the aim of no change above M4 and V3.
 
-- No clean `make signoff` of 1.2 has run and nothing is released; the 1.2
-  flow in `make signoff` (the change, its sign-off, the pair's flow on its
-  views and `checks-eco1`) has run only in parts, in the project's tree. A
-  fresh clone's run was started beside the routes and stopped in its 1.1
-  stage for memory (run 18).
-- `iqc_pair`, built again on run 18's views, passed 27 sign-off checks
-  (setup +98.9 ps, hold +4.1 ps), failed `drc` only on the stale tb/pending
-  row of run 17's markers (since taken out; not run again without it), and
-  stays open on `levels` while the block is; `checks-pair` has not run on
-  these views. On run 17's views, built by its own flow (build/eco1/pair),
-  it gave SIGNOFF OPEN: it passes 27 sign-off checks (setup +96.1 ps, hold +3.1 ps
-  at every corner) and `checks-pair` (flat chained setup +283.0 ps at SS,
-  hold +72.6 ps at FF, the views within -1.0 / +0.9 ps of flat). Its `drc`
-  (the block's corner markers inside both instances) and `levels` (the
-  block's own sign-off is open) stand in tb/pending. Its design file is
-  locked to the 1.1 RTL, so the pair's bench and gate simulation do not see
-  the new bits.
+- Nothing of 1.2 is released, and `signoff run --release` has not run on
+  `iqc_eco1` or `iqc_pair`: both read OPEN. Run 19, one clean `make
+  signoff` at commit db0a968 (3 h 30 min at 12 threads), gave the same
+  layout and figures as run 18, with only `slew/func/SS` and
+  `slew/shift/SS` of `iqc_eco1` open.
+- `make signoff` ends with `signoff: every level and script passed` when a
+  level reads SIGNOFF OPEN, since OPEN exits 0 (run 19). Its verdict lines
+  are what count: only SIGNOFF PASS is signed off.
+- `iqc_pair` on the `iqc_eco1` views (run 19): SIGNOFF OPEN, 27 checks
+  passed (setup +98.9 ps, hold +4.1 ps), open on `levels` while the block
+  is (tb/pending); `checks-pair` passes (flat chained setup +283.6 ps at SS,
+  hold +72.5 ps at FF, the views within -1.0 / +0.9 ps of flat, 155 of 155
+  pins aligned). Its design file is locked to the 1.1 RTL, so the pair's
+  bench and gate simulation do not see the new bits.
 - The `pclk` taps pass two or three gates to their registers (the plan asks
   for one); they keep 1.3 ns of slack or more. The `clk` taps pass one XNOR2.
 - W3 is not fixed, because the 1.1 scripts stay as they are: the base flow
