@@ -52,6 +52,14 @@ every other item of ``electrical`` passes:
    pass  capacitance at SS, TT and FF in both modes, worst 8.844 fF (at most 23.04)
    pass  port_buffers   0 ports meet logic with no buffer or pad between
 
+In the project's tree, with the locked limits beside it, the same layout
+gave (``signoff run signoff/iqc_eco1.toml --out build/signoff_r19_tree``)
+the same two open items and ``lock`` passing:
+
+.. code-block:: text
+
+   SIGNOFF OPEN iqc_eco1 (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults
+
 ``iqc_pair`` is open on ``levels`` only, as its row says: the block's
 report reads OPEN.
 
